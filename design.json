@@ -1,0 +1,37 @@
+{
+  "top": "pcc",
+  "files": [
+    "rtl/pcc_pkg.sv",
+    "rtl/pcc_sync.sv",
+    "rtl/pcc_reset_sync.sv",
+    "rtl/pcc_clock_gate.sv",
+    "rtl/pcc_sram_512x32.sv",
+    "rtl/pcc_sram_256x32.sv",
+    "rtl/pcc_sine_table.sv",
+    "rtl/pcc_derotator.sv",
+    "rtl/pcc_apb_regs.sv",
+    "rtl/pcc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 12.5, "target_ns": 12.5},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "pcc_tb",
+    "files": ["tb/pcc_model.sv", "tb/pcc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/pcc_model.sv",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "Makefile", "sdc": ["constraints/pcc_func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,426 @@
+Komarom-PCC specification
+=========================
+
+Komarom-PCC removes the terminal's own uplink echo from the shared-frequency
+downlink of a satellite terminal modem. The chip's memory subsystem delivers the
+transmitted reference with the coarse satellite delay already applied. The block
+delays the reference further by a residual delay D, derotates it by the Doppler
+offset, and passes it through a widely linear filter whose output y is
+subtracted from the received stream d. The filter taps adapt by partial-update
+complex LMS, and a delay-lock loop moves D so that the tap energy stays centred.
+
+The block is one flat level, ``pcc``, on sky130hd, with eight SRAM macros, a
+core clock of 80 MHz and an APB clock of 50 MHz. Its ports and registers are
+given in the interface specification (:doc:`interface`), which is the reference
+for verification together with the arithmetic and sequencing rules below.
+
+Parameters
+----------
+
+=============================  =========  ===================================
+Parameter                      Value      Note
+=============================  =========  ===================================
+Taps per branch, T             32         two branches, 64 complex taps
+Sample slot                    16 cycles  5 Msps at 80 MHz
+Stream samples                 12 bits    signed I and Q
+Derotated samples              13 bits    signed I and Q
+Taps                           16 bits    signed I and Q, 14 fraction bits
+Regressor window               T + 1      33 entries per branch
+Delay line                     2,048      samples, four 512x32 macros
+Residual delay D               4 to 2014  2,047 - (T + 1) at the top
+Output latency                 9 cycles   limit 20
+=============================  =========  ===================================
+
+T is fixed at 32. The filter reads two taps of each branch in every cycle, so a
+pass over the taps takes T/2 = 16 cycles, and the filter can serve 160 MHz
+divided by T. At T = 32 a pass fills the 16-cycle slot of a 5 Msps stream, so T
+cannot exceed 32. The accepted range of 24 to 40 is therefore used only down to
+24, and only if the synthesized size calls for it (see Size).
+
+Sample slot
+-----------
+
+Each stream carries one complex sample per 16 cycles of ``core_clk``. The
+received strobe ``rx_valid`` times the block. An accepted received strobe is
+numbered j, counted from 0 after the end of a core reset, and the cycle in which
+``rx_valid`` is sampled high is called c(j). The interval between c(j-1) and
+c(j) is slot j-1.
+
+Each accepted strobe j does three things:
+
+1. It completes the received sample d(j): e(j) = d(j) - y(j) leaves on
+   ``out_*`` exactly 9 cycles after c(j).
+2. It starts pass j, which computes y(j+1) from the window of pass j.
+3. It schedules the LMS update from e(j), which is captured during pass j and
+   used from pass j+1 on.
+
+A strobe that comes less than 16 cycles after the last accepted one is an
+overrun. It is dropped: it is not numbered, produces no ``out_valid``, and sets
+a sticky status bit. The updates from the next two accepted strobes are
+suppressed. The reference stream has the same rule and its own status bit.
+
+Arithmetic
+----------
+
+All values are two's complement integers. ``sat_n(v)`` clamps v to the range of
+an n-bit signed number. ``v >>> s`` is an arithmetic shift right (floor
+division by 2^s).
+
+Sine and cosine
+~~~~~~~~~~~~~~~
+
+The phase accumulator is 32 bits. The top 10 bits m = P[31:22] select the phase
+theta(m) = 2*pi*(m + 0.5)/1024. A quarter-wave table of 256 entries holds::
+
+    TABLE[a] = floor(8191 * sin(2*pi*(a + 0.5)/1024) + 0.5),   a = 0 .. 255
+
+With q = m[9:8] and a = m[7:0], sin(m) is TABLE[a], TABLE[255-a], -TABLE[a] or
+-TABLE[255-a] for q = 0, 1, 2, 3. The cosine is cos(m) = sin((m + 256) mod
+1024). Both are 14-bit signed values of magnitude at most 8191.
+
+Derotation
+~~~~~~~~~~
+
+A reference sample x = (xi, xq) read from the delay line with phase P gives,
+with c = cos(m) and s = sin(m)::
+
+    ui = (xi*c + xq*s + 4096) >>> 13
+    uq = (xq*c - xi*s + 4096) >>> 13
+
+which is x * e^(-j*theta) rounded to 13 bits. A full-scale sample reaches 2047
+times the square root of 2, about 2896, so 13 bits hold every result and no
+saturation is needed.
+
+The conjugate branch takes its samples from a second value v. With
+``CTRL.CONJ_TX`` = 0, v = u. With ``CTRL.CONJ_TX`` = 1, v is x * e^(+j*theta)::
+
+    vi = (xi*c - xq*s + 4096) >>> 13
+    vq = (xq*c + xi*s + 4096) >>> 13
+
+The conjugate branch uses conj(v). With CONJ_TX = 0 this is the conjugate of the
+derotated reference, which models IQ imbalance after the Doppler shift (the
+terminal's receiver). With CONJ_TX = 1 it is the conjugate reference derotated
+by the same phase, which models the image sent by the terminal's modulator,
+turned by the Doppler shift together with the wanted signal. Both use the same
+four real products, so the second rotation costs only two adders. One setting
+serves at a time.
+
+Filter
+~~~~~~
+
+The window of pass j holds u_j[k] and v_j[k] for k = 0 .. 32, where entry k is
+the sample read k samples before the newest. The taps are h_k (direct) and g_k
+(conjugate), k = 0 .. 31. A tap that reads as zero (see Delay-lock loop)
+contributes zero. The pass computes the exact sum::
+
+    acc_i = sum_k (hi*ui - hq*uq) + (gi*vi + gq*vq)
+    acc_q = sum_k (hi*uq + hq*ui) + (gq*vi - gi*vq)
+
+over k = 0 .. 31 with u = u_j[k] and v = v_j[k], and::
+
+    y_i = sat_13((acc_i + 8192) >>> 14)
+    y_q = sat_13((acc_q + 8192) >>> 14)
+
+If pass j is not valid (see Residual delay and start-up), y(j+1) = 0.
+
+Error
+~~~~~
+
+::
+
+    e_i = sat_12(d_i - y_i)
+    e_q = sat_12(d_q - y_q)
+
+``out_i`` and ``out_q`` carry e. With y = 0 the output equals the received
+sample.
+
+Update
+~~~~~~
+
+The update from e(j) changes the direct taps when j is even and the conjugate
+taps when j is odd. It uses the window of pass j, whose entry k+1 is the sample
+that tap k multiplied in pass j-1, and the tap values as read in pass j. With
+s = ``STEP.SHIFT`` and r(p) = (p + 2^(s-1)) >>> s for s > 0, r(p) = p for s =
+0::
+
+    direct, j even:     p_i = e_i*ui + e_q*uq        u = u_j[k+1]
+                        p_q = e_q*ui - e_i*uq
+                        h_k <- sat_16(h_k + r(p))    (I and Q apart)
+
+    conjugate, j odd:   p_i = e_i*vi - e_q*vq        v = v_j[k+1]
+                        p_q = e_i*vq + e_q*vi
+                        g_k <- sat_16(g_k + r(p))
+
+These are e*conj(u) and e*v, the gradients of the two branches. The new values
+are used from pass j+1 on, so an update from sample n's error is used from
+sample n+2 on, exactly. Every tap is updated by the error of every second
+sample, and every sample, odd or even, serves as a regressor of every tap.
+
+The update from e(j) is applied only if all of the following hold:
+
+* ``CTRL.EN`` and ``CTRL.ADAPT`` are set in the configuration taken at strobe j;
+* pass j-1 and pass j are both valid;
+* no received strobe was dropped as an overrun since strobe j-2.
+
+A slot in which the update is applied is an adapting slot.
+
+Residual delay and start-up
+---------------------------
+
+The write pointer w counts accepted reference strobes since the end of a core
+reset; the reference sample with index i is written to delay-line word i mod
+2048. w(j) is the count at c(j), including a reference strobe sampled in the
+same cycle. The residual delay D is the tracked distance between the write
+pointer and the read pointer. The index of the newest window entry of pass j is
+r(j), and entry k of pass j is the sample with index r(j) - k.
+
+The read pointer advances by one for each strobe::
+
+    r(j) = r(j-1) + 1
+
+except that a delay-lock move changes the step (see below). The delay line is
+read ahead: the sample r(j-1) + 1 is read and derotated during slot j-1, before
+strobe j is seen.
+
+Start
+~~~~~
+
+A start happens at strobe j when ``CTRL.EN`` is set in the configuration taken at
+strobe j and was clear at the previous accepted strobe (this includes the first
+strobe after a core reset, since the core's copy of the configuration resets
+to EN = 0). At a start D = ``INIT_DELAY``, r(j) = w(j) - D and w_start = w(j).
+
+Gap
+~~~
+At every accepted strobe j with EN set at strobes j-1 and j, the block checks::
+
+    w(j) - r(j) = D
+
+where r(j) follows from r(j-1) as above. A mismatch is a gap: one stream
+stopped or lost a sample while the other went on (a missing received sample,
+a reference pause, or an overrun). Both streams pausing together keep the
+difference and are no gap. A gap sets ``STATUS.GAP`` and restarts the
+canceller with the tracked D: r(j) = w(j) - D and w_start = w(j). D, the taps
+and the delay-lock loop's settings are kept. y(j) is forced to zero as well,
+since it was formed for a received sample that did not arrive in order.
+
+Valid pass
+~~~~~~~~~~
+Pass j is valid, and y(j+1) comes from the taps, when:
+
+* ``CTRL.EN`` is set in the configuration taken at strobe j;
+* no start or gap happened at strobe j;
+* no tap clear sweep runs during pass j;
+* w(j) - w_start >= D + T + 1, so that every window entry was written after the
+  last start or gap.
+
+Otherwise y(j+1) = 0 and the received stream passes through with the same
+latency. After a start or a gap the block therefore passes the received stream
+for at least D + T + 1 samples, which also covers a reference pause, whose
+samples before the pause no longer line up with the received stream.
+
+NCO phase
+~~~~~~~~~
+The phase of the reference sample with index i is the phase with which it is
+derotated. A write accumulator P_w starts at 0 after a core reset and advances by
+``NCO_FREQ`` at every accepted reference strobe. A read accumulator P_r gives
+the phase of each sample read: at a start or gap at strobe j it is set to P_w -
+D * F, the phase of sample r(j), and it advances by F for every sample read.
+With F constant since the core reset, the phase of sample i is i * F (mod 2^32)
+whatever the pointer moves, restarts and gaps, so a restored read pointer
+always carries its matching phase. F is the value taken at the latest accepted
+received strobe. Change F while EN is clear if this relation is to hold across
+the change.
+
+Delay-lock loop
+---------------
+
+The loop works on the direct branch's taps as read in each pass. In an
+adapting slot j with ``CTRL.DLL_EN`` set::
+
+    E_early = sum over k = 0 .. 15 of  (hi^2 + hq^2)
+    E_late  = sum over k = 16 .. 31 of (hi^2 + hq^2)
+    I       <- sat_32(I + ((E_late - E_early) >>> DLL_GAIN.SHIFT))
+    dwell   <- min(dwell + 1, 65535)
+
+A move is requested when I > ``DLL_THRESHOLD`` (a later move, D + 1) or I <
+-``DLL_THRESHOLD`` (an earlier move, D - 1), and dwell >= ``DLL_DWELL``. After
+the request, or a refusal, I and dwell restart from zero. A move that would take D
+outside 4 .. 2014 is refused and sets ``STATUS.DELAY_LIMIT``.
+
+I and dwell hold their values in any other slot, so the loop is held whenever
+adaptation is halted, while software loads taps, and during start-up and gap
+recovery. When a slot adapts and the previous accepted slot did not, I and dwell
+start from zero in that slot.
+
+A move requested in slot j takes effect at strobe j+2:
+
+* D + 1: r(j+2) = r(j+1). The window holds for one slot and no sample is read.
+* D - 1: r(j+2) = r(j+1) + 2. Two samples are read and the window shifts by two.
+
+The tap base b moves with D (b + 1 for a later move, b - 1 for an earlier one,
+mod 32), so that logical tap k of pass j+2 is the physical tap (k + b) mod 32,
+and every tap keeps its delay. The physical tap that wraps round, logical tap 31
+after a later move or logical tap 0 after an earlier one, reads as zero in both
+branches until it is next written. Its next update starts from zero. An update
+captured before the move does not end this state, and neither does a write that
+was in flight from such an update. An APB tap write or a clear sweep ends it.
+
+The NCO phase follows the read pointer, so a move changes no sample already in
+the window.
+
+Memories
+--------
+
+==================================  =====  ======================================
+Macro                               Count  Use
+==================================  =====  ======================================
+sky130_sram_2kbyte_1rw1r_32x512_8   4      delay line; sample index bits [10:9]
+                                           select the macro, bits [8:0] the word
+sky130_sram_1kbyte_1rw1r_32x256_8   4      tap banks; direct even, direct odd,
+                                           conjugate even, conjugate odd
+==================================  =====  ======================================
+
+A delay-line word holds {8'b0, I[11:0], Q[11:0]} of one reference sample. Port 0
+carries the write of each accepted reference sample and the reads of the read
+pointer (one per slot, none or two after a move). Port 1 is tied off.
+
+A tap-bank word holds {I[15:0], Q[15:0]} of one tap. The physical tap p of a
+branch is in the even bank for even p and the odd bank for odd p, at word p >>
+1. Only words 0 to 15 are used. Port 1 carries the filter's reads: in cycle t
+of a pass (t = 0 .. 15) each bank reads word t. Port 0 carries the LMS writes,
+the clear sweep, and APB tap reads and writes.
+
+The macros give read data after the falling edge of the clock, so a read has
+half a cycle. Every read port is captured by a register placed at the macro's
+data pins, with no logic in between. The ``dout`` pins drive at most 27.6 fF,
+which also calls for that register.
+
+Each bank's port 0 carries LMS writes in 16 of every 32 cycles, so a bank serves
+an APB tap read in any cycle in which it has no LMS write, whether or not the
+streams run. Tap writes from the sweep or from APB are taken only while
+adaptation is halted and drained, and never on the word that port 1 reads in the
+same cycle.
+
+The SRAM content is undefined after power-up. After every core reset the
+sequencer clears all taps by a sweep. Until the sweep has ended and the window is
+full, y is zero and the delay-lock loop is held.
+
+SRAM timing and power rest on the kit's typical-only models and are estimates.
+Each tap-bank macro is assumed to take 6 mW and each delay-line macro 1 mW.
+
+Pipeline
+--------
+
+Cycles are counted from c(j), the cycle in which strobe j is sampled at the
+port. The pass j started by strobe j reads its taps in cycles c(j) + 2 to
+c(j) + 17. The pass for y(j+1) thus reads its last taps one cycle after d(j+1)
+arrives, at c(j+1) + 1, and y(j+1) is ready at c(j+1) + 7. The error follows one
+cycle later and leaves on ``out_*`` at c(j+1) + 9.
+
+The LMS loop is the critical loop. A tap read in pass j must be written back
+before pass j+1 reads the same word, 16 cycles later, and the error e(j) that
+drives it is ready at c(j) + 8.
+
+=============================================  ======
+Segment                                        Cycles
+=============================================  ======
+tap read address to captured tap               1
+complex multiply, two stages                   2
+accumulate                                     1
+transport to the error unit                    1
+branch and bank sum                            1
+round, subtract, saturate (error ready)        1
+step-size scaling                              1
+transport to the engine                        1
+update multiply, two stages                    2
+add, saturate                                  1
+transport to the write port                    1
+write to next read                             1
+fixed total                                    14
+=============================================  ======
+
+The loop takes T/2 - 1 = 15 cycles of reads plus the fixed 14, which is 29
+cycles at T = 32, against the 32 cycles of two slots. Each LMS engine captures
+the tap value that the filter reads and the matching window entry, holds them
+for 12 cycles until the scaled error is ready, and writes the updated tap on
+port 0. Engine 0 serves the even banks and engine 1 the odd banks: in a slot
+with j even both update the direct branch, with j odd the conjugate branch.
+In-flight updates carry the physical word address from their read, so a
+delay-lock move needs no drain.
+
+Units
+-----
+
+==========================  ===================================================
+Unit                        Function
+==========================  ===================================================
+stream ports                input and output registers, overrun checks
+delay line                  write and read pointers, four 512x32 macros
+NCO and derotator           two phase accumulators, sine table, complex multiply
+regressor window            T + 1 derotated samples per branch, read multiplexers
+filter                      four complex MACs, one per tap bank
+error unit                  bank sum, rounding, e = d - y, output register
+LMS engines                 one per bank parity, 12-cycle hold pipelines
+delay-lock loop             four squarers, early and late sums, integrator
+sequencer                   slot timing, start, gap, valid pass, tap base, sweep
+tap access                  APB tap reads and writes on port 0
+APB registers               configuration, status, handshakes into core_clk
+==========================  ===================================================
+
+Clocks, resets and modes
+------------------------
+
+==========  ==========  ===========  ===========  =================
+Clock       Port        func         shift        Setup uncertainty
+==========  ==========  ===========  ===========  =================
+core_clk    core_clk    12.5 ns      40 ns        375 ps
+pclk        pclk        20 ns        40 ns        600 ps
+==========  ==========  ===========  ===========  =================
+
+Hold uncertainty is 50 ps on both clocks. The clocks are asynchronous, and every
+crossing goes through a synchronizer wrapper. Setup is met at ss, 1.60 V, 100 C,
+and hold at ss and ff.
+
+``core_rst_n`` and ``presetn`` are active low, asserted asynchronously and
+released through a two-stage reset synchronizer in their own domain. Each is
+held low for at least 200 ns, which is 16 cycles of ``core_clk`` and 10 cycles of
+``pclk``. That covers the synchronizers of both domains, the configuration
+handshake and the status crossing, so that the other domain sees every reset. What
+each reset does alone is given in the interface specification.
+
+There are two modes. In ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In
+``shift`` mode both are 1. Every flip-flop is scanned. Clock gates are
+sky130_fd_sc_hd__sdlclkp cells behind a wrapper, with their test enable on
+``scan_en``. In scan mode the reset synchronizers pass the reset pin straight
+through. Chains 0 to 6 are in the ``core_clk`` domain and chain 7 in the
+``pclk`` domain, so no chain crosses clocks, and no chain ends on the first stage
+of a synchronizer.
+
+Size
+----
+
+The filter and the LMS engines do a fixed amount of work per cycle, so T moves
+only the window, its multiplexers, the counters and the tap base.
+
+=====================================================  ============
+Unit                                                   Planned cells
+=====================================================  ============
+filter, 16 real multipliers 16x13, four accumulators   8,700
+LMS engines, 8 real multipliers, hold pipelines        5,500
+regressor windows (two) and their read multiplexers    4,200
+NCO, sine and cosine, derotator                        3,000
+delay-lock loop, four squarers                         2,000
+error unit                                             1,000
+delay-line control                                     600
+APB registers and crossings                            1,500
+sequencer and tap access                               1,000
+buffers and repair at placement                        4,000
+total                                                  31,500
+=====================================================  ============
+
+The second window serves the conjugate branch when it models the modulator's
+image (CONJ_TX). Cells are counted at the first synthesis with T = 32; T is
+lowered within 24 to 32 only if the count is above 36,000 and a lower T comes
+nearer. Otherwise T stays at 32 and this table is corrected. Nothing is added to
+reach a size.
