@@ -9,7 +9,20 @@
     "rtl/pcc_sram_256x32.sv",
     "rtl/pcc_sine_table.sv",
     "rtl/pcc_derotator.sv",
+    "rtl/pcc_apb_config_copy.sv",
+    "rtl/pcc_apb_core_access.sv",
     "rtl/pcc_apb_regs.sv",
+    "rtl/pcc_stream_ports.sv",
+    "rtl/pcc_sequencer.sv",
+    "rtl/pcc_delay_line.sv",
+    "rtl/pcc_nco.sv",
+    "rtl/pcc_window.sv",
+    "rtl/pcc_cmac.sv",
+    "rtl/pcc_filter.sv",
+    "rtl/pcc_error_unit.sv",
+    "rtl/pcc_lms_engine.sv",
+    "rtl/pcc_dll.sv",
+    "rtl/pcc_tap_access.sv",
     "rtl/pcc.sv"
   ],
   "inc": [],

@@ -51,9 +51,9 @@ the taps or is zero. Between strobes ``out_i`` and ``out_q`` hold the last
 sample. After a core reset ``out_valid`` is low and ``out_i`` and ``out_q`` are
 zero.
 
-A strobe in the cycles in which the core is in reset, including the two cycles
-after ``core_rst_n`` rises while its synchronizer releases the core, is not
-accepted.
+A strobe is not accepted while the core is in reset, nor in the first 16 cycles
+after ``core_rst_n`` rises. In that time the reset synchronizer releases the core
+and the core takes its configuration from the APB registers.
 
 Registers
 ---------
@@ -158,10 +158,13 @@ their content in the macros, but the sweep after the reset clears the taps. The
 APB registers keep their values. While the core is in reset, every access that
 needs the core is answered at once with an error, from the core's reset state
 synchronized into ``pclk``; an access already waiting for the core when the
-reset arrives ends with an error unless it completed first. When the reset ends,
-the core takes the whole configuration from the APB registers. If EN is set, the
-canceller starts at the first accepted strobe with D = INIT_DELAY, so it passes
-the received stream for INIT_DELAY + 33 samples and then adapts again.
+reset arrives ends with an error unless it completed first.
+
+When the reset ends, the core takes the whole configuration from the APB
+registers within the 16 cycles in which it accepts no strobe, provided that the
+APB side is out of reset. If EN is set, the canceller starts at the first
+accepted strobe with D = INIT_DELAY, so it passes the received stream for
+INIT_DELAY + 33 samples and then adapts again.
 
 ``presetn`` alone resets the APB registers to their reset values and the
 handshakes of the ``pclk`` side. The core keeps running with its copy until the
@@ -169,6 +172,8 @@ APB side, leaving reset, transfers its reset values, so the canceller is
 disabled (EN = 0) within 10 cycles of ``pclk`` after ``presetn`` is released.
 An access in the first cycle after ``presetn`` rises waits (``pready`` low)
 until the synchronizer has released the APB logic and is then served normally.
+An access that ``presetn`` cuts off may or may not have reached the core, so a
+tap write or CLEAR cut off this way may have taken effect. The order is free.
 
 Both resets together clear both domains. Each reset must be held low for at
 least 200 ns.

@@ -1,0 +1,26 @@
+# Global placement
+
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/reports.tcl
+
+read_db $design_dir/3_scan.odb
+read_timing_views
+apply_flow_settings
+read_flow_constraints
+
+# Remove the synthesis buffers and buffer the ports
+remove_buffers
+buffer_ports -inputs -outputs
+
+# Keep tie cells one site apart from their neighbours (npc.2 beside some cells)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Place for timing at the slow corner
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# Connect the supply pins of the new buffers
+global_connect
+
+write_stage_reports 4_1_global
+write_stage_db 4_1_global

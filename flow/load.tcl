@@ -1,0 +1,51 @@
+# Libraries, corners and estimation settings
+
+source [file dirname [info script]]/settings.tcl
+set_thread_count $thread_count
+
+proc read_lines {path} {
+  set channel [open $path r]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  return $lines
+}
+
+# Read the physical views (only for a stage that starts from a netlist)
+proc read_physical_views {} {
+  global tech_lef cell_lefs sram_masters tech_dir
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach master $sram_masters {
+    read_lef $tech_dir/lef/$master.lef
+  }
+}
+
+# Read the timing views for each corner
+proc read_timing_views {} {
+  global corners sram_masters tech_dir
+  # The SRAMs have one typical view, read at both corners
+  suppress_message STA 1140
+  define_corners {*}[dict keys $corners]
+  dict for {corner name} $corners {
+    read_liberty -corner $corner $tech_dir/lib/sky130_fd_sc_hd__$name.lib
+    foreach master $sram_masters {
+      read_liberty -corner $corner $tech_dir/lib/${master}_TT_1p8V_25C.lib
+    }
+  }
+}
+
+# Apply the estimation and repair settings once a design is loaded
+proc apply_flow_settings {} {
+  global tech_dir min_routing_layer max_routing_layer
+  source $tech_dir/rc.tcl
+  set_dont_use [read_lines $tech_dir/dont_use.txt]
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+}
+
+# Read the flow's constraints; fail on any object that the constraints name but the design lacks
+proc read_flow_constraints {} {
+  global flow_sdc
+  read_sdc $flow_sdc
+}

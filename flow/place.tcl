@@ -1,0 +1,38 @@
+# Placement repair and detailed placement
+
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/reports.tcl
+
+read_db $design_dir/4_1_global.odb
+read_timing_views
+apply_flow_settings
+read_flow_constraints
+estimate_parasitics -placement
+
+# Repair slew, capacitance and long wires
+repair_design
+
+# Give every tied pin a tie cell of its own next to it
+foreach port {LO HI} {
+  repair_tie_fanout -separation 2 [get_full_name [lindex [get_lib_pins */sky130_fd_sc_hd__conb_1/$port] 0]]
+}
+
+# Legalize
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# Repair the worst setup paths at the slow corner, then legalize the new cells.
+# The effort is capped: a full TNS repair of 160,000 cells ran past 20 minutes
+# without finishing its first pass.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Connect the supply pins of the new buffers
+global_connect
+
+write_stage_reports 4_place
+write_stage_db 4_place

@@ -1,0 +1,89 @@
+# Stage reports
+
+set utilization_procs_only 1
+source [file join $repo_dir scripts utilization.tcl]
+
+proc write_text_file {path text} {
+  set channel [open $path w]
+  puts $channel $text
+  close $channel
+}
+
+# Worst setup slack and total negative slack for each clock at the report corner
+proc clock_slacks {} {
+  global report_corner
+  set lines {}
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set ends [find_timing_paths -path_delay max -corner $report_corner -path_group $clock \
+      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+      lappend lines [format "%-10s no constrained endpoint" $clock]
+      continue
+    }
+    set worst [get_property [lindex $ends 0] slack]
+    set total 0.0
+    set failing 0
+    foreach path_end $ends {
+      set slack [get_property $path_end slack]
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+    lappend lines [format "%-10s wns %8.3f ns  tns %10.3f ns  failing endpoints %d of %d" \
+      $clock $worst $total $failing [llength $ends]]
+  }
+  return [join $lines "\n"]
+}
+
+proc write_stage_reports {stage} {
+  global design_dir report_corner
+  set folder $design_dir/reports/$stage
+  file mkdir $folder
+
+  # Report timing at the slow corner, by clock and over every path group
+  tee -quiet -variable worst "report_worst_slack -max -digits 3"
+  tee -quiet -variable total "report_tns -digits 3"
+  set timing "setup at corner $report_corner (flow constraints, OCV derates, uncertainty)\n[clock_slacks]"
+  append timing "\nall groups, crossings and resets included: [string trim $worst], [string trim $total]"
+  write_text_file $folder/timing.txt $timing
+  puts "$stage: $timing"
+  report_checks -path_delay max -corner $report_corner -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $folder/setup_paths.txt
+  report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
+    -digits 3 > $folder/hold_paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.txt
+
+  # Report utilization, cells and area
+  set figures [plan_utilization]
+  set text [format_utilization $figures]
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict incr counts [[$inst getMaster] getName]
+  }
+  set total 0
+  set cell_lines {}
+  foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+    lappend cell_lines [format "%7d %s" $count $name]
+    incr total $count
+  }
+  write_text_file $folder/utilization.txt $text
+  write_text_file $folder/cells.txt "instances $total\n[join $cell_lines \n]"
+  tee -quiet -file $folder/area.txt report_design_area
+  puts "$stage: $text"
+  puts "$stage: instances $total"
+}
+
+# Record the stage in the database and write it
+proc write_stage_db {stage} {
+  global design_dir
+  set block [ord::get_db_block]
+  set property [odb::dbStringProperty_find $block flow_stage]
+  if {$property eq "NULL"} {
+    odb::dbStringProperty_create $block flow_stage $stage
+  } else {
+    $property setValue $stage
+  }
+  write_db $design_dir/$stage.odb
+  puts "$stage: wrote $design_dir/$stage.odb"
+}

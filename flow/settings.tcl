@@ -1,0 +1,48 @@
+# Flow settings
+
+# Design and kit
+set design_name pcc
+set pdk_dir $::env(PDK_ROOT)/sky130A
+set cell_dir $pdk_dir/libs.ref/sky130_fd_sc_hd
+set sram_dir $pdk_dir/libs.ref/sky130_sram_macros
+set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lefs [list $cell_dir/lef/sky130_fd_sc_hd.lef $cell_dir/lef/sky130_ef_sc_hd.lef]
+set delay_line_master sky130_sram_2kbyte_1rw1r_32x512_8
+set tap_bank_master sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_masters [list $delay_line_master $tap_bank_master]
+set rcx_rules $pdk_dir/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+
+# Build folders
+set build_dir [file normalize $::env(BUILD_DIR)]
+set tech_dir $build_dir/tech
+set design_dir $build_dir/$design_name
+set repo_dir [file normalize [file dirname [info script]]/..]
+
+# Corners: the flow repairs at the slow and fast corners and reports at the slow one
+set corners {slow ss_100C_1v60 fast ff_n40C_1v95}
+set report_corner slow
+
+# Constraints read by the flow (scan ports free, see the constraints folder)
+set flow_sdc $repo_dir/constraints/pcc_flow.sdc
+
+# Run-time
+set thread_count 4
+
+# Floorplan
+set target_utilization 0.45
+set macro_halo 10.0
+set min_macro_channel 50.0
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set endcap_cell sky130_fd_sc_hd__decap_3
+set tap_distance 14
+set site unithd
+
+# Routing layers for signals; met5 carries only the power grid
+set min_routing_layer met1
+set max_routing_layer met4
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# Placement
+set place_density 0.60
+set setup_margin 0.0

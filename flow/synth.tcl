@@ -1,0 +1,70 @@
+# Synthesis
+
+yosys -import
+package require json
+source [file dirname [info script]]/settings.tcl
+
+set design_json [file normalize $::env(DESIGN_JSON)]
+set root [file dirname $design_json]
+set channel [open $design_json r]
+set design [json::json2dict [read $channel]]
+close $channel
+set top [dict get $design top]
+set sources [lmap path [dict get $design files] {file normalize [file join $root $path]}]
+set includes {}
+if {[dict exists $design inc] && [dict get $design inc] ne "null"} {
+  set includes [lmap path [dict get $design inc] {string cat -I [file normalize [file join $root $path]]}]
+}
+file mkdir $design_dir/reports/1_synth
+puts "synth: top $top, [llength $sources] files from $design_json"
+
+# Read cells and macros as black boxes
+set slow_lib $tech_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -lib $slow_lib
+foreach master $sram_masters {
+  read_liberty -lib $tech_dir/lib/${master}_TT_1p8V_25C.lib
+}
+set channel [open $tech_dir/dont_use.txt r]
+set dont_use [split [string trim [read $channel]] "\n"]
+close $channel
+set dont_use_args [concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
+
+# Elaborate
+read_slang -D SYNTHESIS --top $top --compat vcs --ignore-assertions --threads $thread_count {*}$includes {*}$sources
+setattr -unset init
+hierarchy -check -top $top
+
+# Generic synthesis, flat, with carry lookahead adders and no ABC pass yet
+synth -flatten -top $top -noabc -extra-map +/choices/kogge-stone.v
+opt_clean -purge
+
+# Name flip-flops after the registers they hold
+splitnets
+yosys rename -wire t:*DFF*
+
+# Map flip-flops and latches
+dfflibmap -liberty $slow_lib {*}$dont_use_args
+opt
+
+# Map logic for delay at the slow corner against the core period
+set constraints $design_dir/abc.constr
+set channel [open $constraints w]
+puts $channel "set_driving_cell sky130_fd_sc_hd__buf_4"
+puts $channel "set_load 10.0"
+close $channel
+abc -script [file dirname [info script]]/abc.script -liberty $slow_lib {*}$dont_use_args \
+  -constr $constraints -D 12500
+setundef -zero
+splitnets
+opt_clean -purge
+
+# Tie constants
+hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
+opt_clean -purge
+
+# Check and write
+tee -o $design_dir/reports/1_synth/check.txt check
+check -assert -mapped
+tee -o $design_dir/reports/1_synth/area.txt stat -liberty $slow_lib
+write_verilog -noattr -noexpr -nohex -nodec $design_dir/1_synth.v
+puts "synth: wrote $design_dir/1_synth.v"

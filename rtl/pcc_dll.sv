@@ -1,0 +1,207 @@
+// Delay-lock loop
+module pcc_dll (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Direct taps as read in the pass
+  input  logic        capture_valid,
+  input  logic        capture_first,
+  input  logic        capture_last,
+  input  logic        capture_dll,
+  input  logic        capture_late_even,
+  input  logic        capture_late_odd,
+  input  logic [31:0] direct_even,
+  input  logic [31:0] direct_odd,
+
+  // Slot settings, taken before the next strobe replaces them
+  input  logic        param_load,
+  input  logic        slot_adapting,
+  input  logic        slot_prev_adapting,
+  input  logic        slot_dll_en,
+  input  logic        slot_parity,
+  input  logic [5:0]  slot_dll_gain,
+  input  logic [30:0] slot_dll_threshold,
+  input  logic [15:0] slot_dll_dwell,
+
+  // Move request
+  output logic        move_request,
+  output logic        move_later,
+  output logic        move_parity
+);
+
+  logic               adapting;
+  logic               prev_adapting;
+  logic               enabled;
+  logic               parity;
+  logic [5:0]         gain;
+  logic [30:0]        threshold;
+  logic [15:0]        dwell_min;
+
+  logic               square_valid;
+  logic               square_first;
+  logic               square_late_even;
+  logic               square_late_odd;
+  logic signed [31:0] square_even_i;
+  logic signed [31:0] square_even_q;
+  logic signed [31:0] square_odd_i;
+  logic signed [31:0] square_odd_q;
+  logic               term_valid;
+  logic               term_first;
+  logic signed [33:0] energy_even;
+  logic signed [33:0] energy_odd;
+  logic signed [34:0] term;
+  logic signed [37:0] balance;
+  logic               energy_clk;
+  logic               energy_enable;
+  logic [3:0]         last_delay;
+  logic signed [37:0] scaled;
+  logic signed [31:0] integrator;
+  logic [15:0]        dwell;
+  logic signed [31:0] base_integrator;
+  logic [15:0]        base_dwell;
+  logic signed [38:0] integrator_sum;
+  logic signed [31:0] integrator_new;
+  logic [15:0]        dwell_new;
+  logic signed [39:0] limit;
+  // Only the signs of the threshold sums are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [39:0] above_sum;
+  logic signed [39:0] below_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic               above;
+  logic               below;
+  logic               fire;
+
+  // Take the slot settings
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adapting <= 1'b0;
+      prev_adapting <= 1'b0;
+      enabled <= 1'b0;
+      parity <= 1'b0;
+      gain <= 6'd0;
+      threshold <= 31'd0;
+      dwell_min <= 16'd0;
+    end else if (param_load) begin
+      adapting <= slot_adapting;
+      prev_adapting <= slot_prev_adapting;
+      enabled <= slot_dll_en;
+      parity <= slot_parity;
+      gain <= slot_dll_gain;
+      threshold <= slot_dll_threshold;
+      dwell_min <= slot_dll_dwell;
+    end
+  end
+
+  // Run the energy pipeline only in passes that feed the loop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_valid <= 1'b0;
+      term_valid <= 1'b0;
+    end else begin
+      square_valid <= capture_valid & capture_dll;
+      term_valid <= square_valid;
+    end
+  end
+
+  assign energy_enable = (capture_valid & capture_dll) | square_valid | term_valid;
+
+  pcc_clock_gate u_energy_gate (
+    .clk(clk),
+    .enable(energy_enable),
+    .test_enable(scan_en),
+    .gclk(energy_clk)
+  );
+
+  // Square the taps
+  always_ff @(posedge energy_clk) begin
+    square_even_i <= $signed(direct_even[31:16]) * $signed(direct_even[31:16]);
+    square_even_q <= $signed(direct_even[15:0]) * $signed(direct_even[15:0]);
+    square_odd_i <= $signed(direct_odd[31:16]) * $signed(direct_odd[31:16]);
+    square_odd_q <= $signed(direct_odd[15:0]) * $signed(direct_odd[15:0]);
+    square_first <= capture_first;
+    square_late_even <= capture_late_even;
+    square_late_odd <= capture_late_odd;
+  end
+
+  // Sign each energy by its half of the taps
+  assign energy_even = 34'(square_even_i) + 34'(square_even_q);
+  assign energy_odd = 34'(square_odd_i) + 34'(square_odd_q);
+
+  always_ff @(posedge energy_clk) begin
+    term <= (square_late_even ? 35'(energy_even) : -35'(energy_even))
+          + (square_late_odd ? 35'(energy_odd) : -35'(energy_odd));
+    term_first <= square_first;
+  end
+
+  // Accumulate late minus early
+  always_ff @(posedge energy_clk) begin
+    if (term_first) begin
+      balance <= 38'(term);
+    end else begin
+      balance <= balance + 38'(term);
+    end
+  end
+
+  // Follow the last tap through the pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_delay <= 4'd0;
+    end else begin
+      last_delay <= {last_delay[2:0], capture_valid & capture_last};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_delay[2]) begin
+      scaled <= balance >>> gain;
+    end
+  end
+
+  // Integrate, count the dwell and decide
+  assign base_integrator = prev_adapting ? integrator : 32'sd0;
+  assign base_dwell = prev_adapting ? dwell : 16'd0;
+  assign integrator_sum = 39'(base_integrator) + 39'(scaled);
+  assign integrator_new = (integrator_sum > 39'sd2147483647) ? 32'sh7FFF_FFFF
+                        : (integrator_sum < -39'sd2147483648) ? 32'sh8000_0000
+                        : integrator_sum[31:0];
+  assign dwell_new = (base_dwell == 16'hFFFF) ? base_dwell : base_dwell + 16'd1;
+
+  // Compare the unsaturated sum beside the saturation to keep one adder in the path.
+  // A sum saturated high stays above the threshold unless the threshold is the largest value.
+  assign limit = 40'(signed'({1'b0, threshold}));
+  assign above_sum = 40'(base_integrator) + 40'(scaled) - limit - 40'sd1;
+  assign below_sum = 40'(base_integrator) + 40'(scaled) + limit;
+  assign above = ~above_sum[39] & (threshold != 31'h7FFF_FFFF);
+  assign below = below_sum[39];
+  assign fire = (above | below) & (dwell_new >= dwell_min);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator <= 32'sd0;
+      dwell <= 16'd0;
+      move_request <= 1'b0;
+      move_later <= 1'b0;
+      move_parity <= 1'b0;
+    end else begin
+      move_request <= 1'b0;
+      if (last_delay[3] & adapting) begin
+        if (!enabled) begin
+          integrator <= base_integrator;
+          dwell <= base_dwell;
+        end else if (fire) begin
+          integrator <= 32'sd0;
+          dwell <= 16'd0;
+          move_request <= 1'b1;
+          move_later <= above;
+          move_parity <= parity;
+        end else begin
+          integrator <= integrator_new;
+          dwell <= dwell_new;
+        end
+      end
+    end
+  end
+
+endmodule
