@@ -34,7 +34,7 @@ First review
        granted.
      - serious
      - A tap read is served on port 0 in any cycle without an LMS write to that
-       bank (16 of every 32), with a latency bound of 24 ``pclk`` cycles.
+       bank, with a latency bound of 32 ``pclk`` cycles.
      - ``apb_taps``: reads during full-rate adaptation, with the streams
        stopped and across a core reset, latency and data checked
    * - R3
@@ -122,9 +122,13 @@ fix is in the specification.
        A, 0, -A never moves a tap, and a two-sample-per-symbol signal with
        symbols on odd samples diverges.
      - serious
-     - Even errors update both banks of the direct branch and odd errors both
-       banks of the conjugate branch. Engine 0 serves the even banks and engine
-       1 the odd banks. Rates and the two-sample delay are unchanged.
+     - Errors 0 and 1 of every four update both banks of the direct branch,
+       errors 2 and 3 both banks of the conjugate branch, so every tap sees
+       odd and even regressors. Engine 0 serves the even banks and engine 1 the
+       odd banks. The update rate and the two-sample delay are unchanged; a
+       bank's write runs grow to 32 cycles, so the APB tap latency bound is 32
+       ``pclk`` cycles. Strict alternation by sample parity, the first fix
+       tried, still gave each tap one regressor parity and failed this case.
      - ``review_cases``: reference with zero even samples converges
    * - S2
      - A received gap of 40 samples at D = 1000 moves D to 1040, inside the

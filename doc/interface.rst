@@ -112,7 +112,7 @@ read of ID or of a configuration register      APB domain                1
 write of a configuration register              handshake into the core   at most 10
 write while the core is in reset               APB domain only           1
 STATUS, DELAY, COMMAND                         handshake into the core   at most 10
-tap read or write                              core, bank port 0         at most 24
+tap read or write                              core, bank port 0         at most 32
 any access the core can't serve in reset       error at once             1
 =============================================  ========================  ===========
 

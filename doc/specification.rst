@@ -137,24 +137,29 @@ sample.
 Update
 ~~~~~~
 
-The update from e(j) changes the direct taps when j is even and the conjugate
-taps when j is odd. It uses the window of pass j, whose entry k+1 is the sample
+The update from e(j) changes the direct taps when j mod 4 is 0 or 1 and the
+conjugate taps when j mod 4 is 2 or 3. It uses the window of pass j, whose entry k+1 is the sample
 that tap k multiplied in pass j-1, and the tap values as read in pass j. With
 s = ``STEP.SHIFT`` and r(p) = (p + 2^(s-1)) >>> s for s > 0, r(p) = p for s =
 0::
 
-    direct, j even:     p_i = e_i*ui + e_q*uq        u = u_j[k+1]
-                        p_q = e_q*ui - e_i*uq
-                        h_k <- sat_16(h_k + r(p))    (I and Q apart)
+    direct, j mod 4 < 2:   p_i = e_i*ui + e_q*uq        u = u_j[k+1]
+                           p_q = e_q*ui - e_i*uq
+                           h_k <- sat_16(h_k + r(p))    (I and Q apart)
 
-    conjugate, j odd:   p_i = e_i*vi - e_q*vq        v = v_j[k+1]
-                        p_q = e_i*vq + e_q*vi
-                        g_k <- sat_16(g_k + r(p))
+    conjugate, j mod 4 >= 2: p_i = e_i*vi - e_q*vq        v = v_j[k+1]
+                             p_q = e_i*vq + e_q*vi
+                             g_k <- sat_16(g_k + r(p))
 
 These are e*conj(u) and e*v, the gradients of the two branches. The new values
 are used from pass j+1 on, so an update from sample n's error is used from
-sample n+2 on, exactly. Every tap is updated by the error of every second
-sample, and every sample, odd or even, serves as a regressor of every tap.
+sample n+2 on, exactly. Every tap is updated by the errors of two samples in
+every four. Because these are one even and one odd sample, the regressors of
+every tap are odd and even samples alike. An update from strictly every second
+sample would give each tap regressors of one parity only, and a reference whose
+even samples are zero would then leave half the taps untrained. The pattern of
+period four has no component at half the sample rate, so a reference of two
+samples per symbol biases no tap.
 
 The update from e(j) is applied only if all of the following hold:
 
@@ -296,8 +301,9 @@ half a cycle. Every read port is captured by a register placed at the macro's
 data pins, with no logic in between. The ``dout`` pins drive at most 27.6 fF,
 which also calls for that register.
 
-Each bank's port 0 carries LMS writes in 16 of every 32 cycles, so a bank serves
-an APB tap read in any cycle in which it has no LMS write, whether or not the
+Each bank's port 0 carries LMS writes in 32 of every 64 cycles, in runs of at
+most 32 cycles, so a bank serves an APB tap read in any cycle in which it has no
+LMS write, whether or not the
 streams run. Tap writes from the sweep or from APB are taken only while
 adaptation is halted and drained, and never on the word that port 1 reads in the
 same cycle.
@@ -345,7 +351,8 @@ cycles at T = 32, against the 32 cycles of two slots. Each LMS engine captures
 the tap value that the filter reads and the matching window entry, holds them
 for 12 cycles until the scaled error is ready, and writes the updated tap on
 port 0. Engine 0 serves the even banks and engine 1 the odd banks: in a slot
-with j even both update the direct branch, with j odd the conjugate branch.
+with j mod 4 below 2 both update the direct branch, otherwise the conjugate
+branch.
 In-flight updates carry the physical word address from their read, so a
 delay-lock move needs no drain.
 

@@ -958,6 +958,12 @@ package pcc_model_pkg;
       return 1;
     endfunction
 
+    // A missing output: forget it so that later ones line up again
+    function void skip_output();
+      void'(due.pop_front());
+      foreach (hyp[n]) void'(hyp[n].expect_q.pop_front());
+    endfunction
+
     function void drop_outputs();
       due.delete();
       foreach (hyp[n]) hyp[n].expect_q.delete();

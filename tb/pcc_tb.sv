@@ -351,9 +351,11 @@ module pcc_tb;
           fail($sformatf("outputs not cleared in core reset: valid %b i %0d q %0d", out_valid, out_i, out_q));
       end else if (core_ready && model.output_due(cycle)) begin
         string expected;
-        if (out_valid !== 1'b1)
+        if (out_valid !== 1'b1) begin
           fail($sformatf("out_valid low at cycle %0d, 9 cycles after an accepted rx strobe", cycle));
-        else begin
+          model.skip_output();
+          if (rx_cycles.size() > 0) void'(rx_cycles.pop_front());
+        end else begin
           if (!model.check_output(s12(out_i), s12(out_q), expected))
             fail($sformatf("out sample %0d: seen (%0d,%0d) expected%s", outputs, s12(out_i), s12(out_q), expected));
           note_output();
@@ -1058,7 +1060,7 @@ module pcc_tb;
     resume_streams();
     passthrough_power(50, p0);
     wait_outputs(500);
-    expect_residual(200, p0, 30.0, "before the core reset");
+    expect_residual(200, p0, 10.0, "before the core reset");
 
     note("core reset alone in mid-traffic, 200 ns");
     core_cycles(rnd_range(0, 15));
@@ -1067,7 +1069,7 @@ module pcc_tb;
     wait_outputs(24 + 33);
     expect_delay(24, "after the core reset");
     wait_outputs(500);
-    expect_residual(200, p0, 30.0, "re-converged after the core reset");
+    expect_residual(200, p0, 10.0, "re-converged after the core reset");
 
     note("core reset ending just before an rx strobe");
     #(0.9);
@@ -1098,6 +1100,8 @@ module pcc_tb;
     core_rst_n = 1;
     cfg_write(A_STEP, 11);
     tap_read(0, 0, value);
+    core_cycles(80);
+    read_all_taps();
     wait_outputs(24 + 33 + 300);
     expect_residual(200, p0, 10.0, "after the short resets");
 
@@ -1157,7 +1161,7 @@ module pcc_tb;
     configure(20, 11, doppler, C_EN | C_ADAPT);
     resume_streams();
     passthrough_power(45, p0);
-    wait_outputs(550);
+    wait_outputs(650);
     expect_residual(150, p0, 30.0, "before the stalls");
     expect_sticky(S_GAP, 0, "before the stalls");
 
@@ -1316,7 +1320,7 @@ module pcc_tb;
     note($sformatf("%0d later and %0d earlier moves", model.first().moves_later, model.first().moves_earlier));
     if (model.first().moves_later == 0) fail("no later move while the echo drifted later");
     if (model.first().moves_earlier == 0) fail("no earlier move while the echo drifted earlier");
-    expect_residual(100, p0, 5.0, "tracking");
+    expect_residual(100, p0, 3.0, "tracking");
 
     note("overruns on both streams while adapting");
     expect_sticky(S_RX_OVERRUN, 0, "before the overruns");
@@ -1421,7 +1425,7 @@ module pcc_tb;
           2: status_clear(rnd() & 32'hF);
           3: delay_read(seen);
           4: cfg_write(A_STEP, rnd_range(8, 13));
-          5: cfg_write(A_CTRL, (ctrl & ~C_CONJ) ^ (rnd()[0] ? C_ADAPT : 0));
+          5: cfg_write(A_CTRL, ctrl ^ (rnd()[0] ? C_ADAPT : 0));
           6: cfg_write(A_DLL_THRESHOLD, rnd_range(1000, 100000));
           7: if (!shadow.ctrl[2]) rx_skip = rnd_range(1, 3);
           8: rx_extra = 1;
