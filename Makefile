@@ -25,7 +25,7 @@ RTL = $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1]))
 COMMON := flow/settings.tcl flow/load.tcl flow/reports.tcl scripts/utilization.tcl
 CONSTRAINTS := constraints/pcc_common.tcl constraints/pcc_flow.sdc
 
-.PHONY: setup synth floorplan scan global_place place image ci-flow check-flow check-floorplan \
+.PHONY: setup synth floorplan scan global_place place image ci ci-flow check-flow check-floorplan \
   check-floorplan-damaged utilization
 
 # Flow stages
@@ -35,7 +35,7 @@ setup:
 	  -- $(OPENROAD) flow/tech.tcl
 
 synth: setup
-	$(STAGE) synth $(DESIGN)/1_synth.v $(STAMPS)/setup flow/synth.tcl flow/abc.script flow/settings.tcl \
+	$(STAGE) synth $(DESIGN)/1_synth.v $(STAMPS)/setup flow/synth.tcl flow/adder_map.v flow/settings.tcl \
 	  $(DESIGN_JSON) $(RTL) -- yosys -c flow/synth.tcl
 
 floorplan: synth
@@ -56,6 +56,17 @@ place: global_place
 
 image: place
 	ODB=$(DESIGN)/4_place.odb PNG=$(DESIGN)/reports/4_place/placement.png $(OPENROAD) flow/image.tcl
+
+# Continuous integration
+
+SIGNOFF := signoff run -j 4 signoff/pcc.toml
+
+# Make stops on a failed verdict, which exits 1 (2 for an unreadable configuration).
+# PARTIAL, the best verdict of a partial or early run, exits 0.
+ci:
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD_DIR)/signoff/ci
+	$(MAKE) ci-flow
+	$(SIGNOFF) --early $(DESIGN)/4_1_global.odb --out $(BUILD_DIR)/signoff/early
 
 # Checks on the globally placed design
 

@@ -396,6 +396,17 @@ held low for at least 200 ns, which is 16 cycles of ``core_clk`` and 10 cycles o
 handshake and the status crossing, so that the other domain sees every reset. What
 each reset does alone is given in the interface specification.
 
+Every port is budgeted against the mean clock arrival at its registers. The
+streams get 5.0 ns of input delay (``ref_*``, ``rx_*``) and 5.6 ns of output
+delay (``out_*``) in 12.5 ns, and the APB ports 11 ns in 20 ns, as the
+requirements give them. The neighbouring blocks are on the same chip, so each
+input is driven by a sky130_fd_sc_hd__buf_4, about the drive of a neighbour's
+output register with a short wire, and each output sees 10 fF, one gate input
+and about 50 um of wire. In shift mode the functional ports keep the same
+budgets, and the scan ports get 10 ns in and 10 ns out of the 40 ns shift
+period, a quarter each, which leaves the chains' own paths most of the period.
+Chains 0 to 6 count against ``core_clk`` and chain 7 against ``pclk``.
+
 There are two modes. In ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In
 ``shift`` mode both are 1. Every flip-flop is scanned. Clock gates are
 sky130_fd_sc_hd__sdlclkp cells behind a wrapper, with their test enable on
@@ -431,3 +442,9 @@ image (CONJ_TX). Cells are counted at the first synthesis with T = 32; T is
 lowered within 24 to 32 only if the count is above 36,000 and a lower T comes
 nearer. Otherwise T stays at 32 and this table is corrected. Nothing is added to
 reach a size.
+
+The first synthesis with Booth multipliers and the kit's adder cells counts
+41,850 cells, 16% above the planned size, with the multipliers and windows
+taking most of the difference. Lowering T to 24 would remove about 2,000 cells of
+window and multiplexers and shorten the echo span by a quarter. That decision is
+still open: T stays at 32 until the multipliers are pipelined and counted again.

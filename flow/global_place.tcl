@@ -12,11 +12,18 @@ read_flow_constraints
 remove_buffers
 buffer_ports -inputs -outputs
 
+# Buffer the widest nets (scan enable, resets, selects) by gain before placing. Left to
+# the placer's own repair_design, each of them rebuilt a Steiner tree over thousands of
+# pins for every buffer, and one pass ran past 15 minutes.
+repair_design -pre_placement
+
 # Keep tie cells one site apart from their neighbours (npc.2 beside some cells)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Place for timing at the slow corner
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# Place for timing at the slow corner. One re-weighting point, at half overflow, keeps
+# the stage near 10 minutes, because each point runs repair_design on the whole block.
+global_placement -timing_driven -timing_driven_net_reweight_overflow $timing_driven_overflow \
+  -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
 # Connect the supply pins of the new buffers

@@ -12,11 +12,6 @@ estimate_parasitics -placement
 # Repair slew, capacitance and long wires
 repair_design
 
-# Give every tied pin a tie cell of its own next to it
-foreach port {LO HI} {
-  repair_tie_fanout -separation 2 [get_full_name [lindex [get_lib_pins */sky130_fd_sc_hd__conb_1/$port] 0]]
-}
-
 # Legalize
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

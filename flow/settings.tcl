@@ -45,4 +45,5 @@ set pin_layer_vertical met2
 
 # Placement
 set place_density 0.60
+set timing_driven_overflow {50}
 set setup_margin 0.0

@@ -34,8 +34,20 @@ read_slang -D SYNTHESIS --top $top --compat vcs --ignore-assertions --threads $t
 setattr -unset init
 hierarchy -check -top $top
 
-# Generic synthesis, flat, with carry lookahead adders and no ABC pass yet
-synth -flatten -top $top -noabc -extra-map +/choices/kogge-stone.v
+# Generic synthesis, flat, with Booth multipliers and no ABC pass yet
+synth -flatten -top $top -booth -noabc -run begin:fine
+opt -fast -full
+memory_map
+opt -full
+
+# Map full and half adders to cells of drive 2, the other adders to prefix trees
+extract_fa
+opt_expr
+opt_clean
+techmap -map [file dirname [info script]]/adder_map.v
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast
+synth -flatten -top $top -noabc -run fine:check
 opt_clean -purge
 
 # Name flip-flops after the registers they hold
@@ -47,19 +59,14 @@ dfflibmap -liberty $slow_lib {*}$dont_use_args
 opt
 
 # Map logic for delay at the slow corner against the core period
-set constraints $design_dir/abc.constr
-set channel [open $constraints w]
-puts $channel "set_driving_cell sky130_fd_sc_hd__buf_4"
-puts $channel "set_load 10.0"
-close $channel
-abc -script [file dirname [info script]]/abc.script -liberty $slow_lib {*}$dont_use_args \
-  -constr $constraints -D 12500
+abc -D 12500 -liberty $slow_lib {*}$dont_use_args
 setundef -zero
 splitnets
 opt_clean -purge
 
-# Tie constants
-hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
+# Tie constants with a cell for each pin. The placer then puts each tie cell beside its
+# pin: one shared cell drove the tied SRAM inputs with up to 3.1 ns of slew.
+hilomap -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
 opt_clean -purge
 
 # Check and write

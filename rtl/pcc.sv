@@ -83,6 +83,7 @@ module pcc
   logic [15:0] slot_dll_dwell;
   logic [5:0]  slot_cycle;
   logic        slot_parity;
+  logic        slot_conj;
   logic        slot_adapting;
   logic        slot_prev_adapting;
   logic        slot_gap;
@@ -106,6 +107,7 @@ module pcc
   logic        capture_last;
   logic [3:0]  capture_word;
   logic        capture_conj;
+  logic        capture_parity;
   logic        capture_dll;
   logic        capture_late_even;
   logic        capture_late_odd;
@@ -116,7 +118,7 @@ module pcc
   logic [31:0] stale_direct;
   logic [31:0] stale_conj;
   logic        sweep_start;
-  logic        sweep_issue;
+  logic        sweep_launch;
   logic [3:0]  sweep_word;
   logic        sweeping;
   logic        drained;
@@ -154,22 +156,19 @@ module pcc
   logic signed [12:0] v_last_q;
 
   // Filter
-  logic signed [ACC_WIDTH-1:0] acc_de_i;
-  logic signed [ACC_WIDTH-1:0] acc_de_q;
-  logic signed [ACC_WIDTH-1:0] acc_do_i;
-  logic signed [ACC_WIDTH-1:0] acc_do_q;
-  logic signed [ACC_WIDTH-1:0] acc_ce_i;
-  logic signed [ACC_WIDTH-1:0] acc_ce_q;
-  logic signed [ACC_WIDTH-1:0] acc_co_i;
-  logic signed [ACC_WIDTH-1:0] acc_co_q;
+  logic signed [ACC_WIDTH-15:0] sum_i;
+  logic signed [ACC_WIDTH-15:0] sum_q;
   logic [31:0]                 direct_even;
   logic [31:0]                 direct_odd;
+  logic                        direct_stale_even;
+  logic                        direct_stale_odd;
 
   // LMS engines
   logic               engine0_valid;
   logic [3:0]         engine0_word;
   logic               engine0_stale;
   logic               engine0_parity;
+  logic               engine0_conj;
   logic [31:0]        engine0_tap;
   logic signed [12:0] engine0_x_i;
   logic signed [12:0] engine0_x_q;
@@ -177,6 +176,7 @@ module pcc
   logic [3:0]         engine1_word;
   logic               engine1_stale;
   logic               engine1_parity;
+  logic               engine1_conj;
   logic [31:0]        engine1_tap;
   logic signed [12:0] engine1_x_i;
   logic signed [12:0] engine1_x_q;
@@ -303,6 +303,7 @@ module pcc
     .slot_dll_dwell(slot_dll_dwell),
     .slot_cycle(slot_cycle),
     .slot_parity(slot_parity),
+    .slot_conj(slot_conj),
     .slot_adapting(slot_adapting),
     .slot_prev_adapting(slot_prev_adapting),
     .slot_gap(slot_gap),
@@ -328,6 +329,7 @@ module pcc
     .capture_last(capture_last),
     .capture_word(capture_word),
     .capture_conj(capture_conj),
+    .capture_parity(capture_parity),
     .capture_dll(capture_dll),
     .capture_late_even(capture_late_even),
     .capture_late_odd(capture_late_odd),
@@ -353,7 +355,7 @@ module pcc
     .stale_conj(stale_conj),
     .sweep_start(sweep_start),
     .lms_busy(lms0_write | lms1_write),
-    .sweep_issue(sweep_issue),
+    .sweep_launch(sweep_launch),
     .sweep_word(sweep_word),
     .sweeping(sweeping),
     .drained(drained)
@@ -509,6 +511,7 @@ module pcc
     .capture_last(capture_last),
     .capture_word(capture_word),
     .capture_conj(capture_conj),
+    .capture_parity(capture_parity),
     .capture_wrap_even(capture_wrap_even),
     .capture_wrap_odd(capture_wrap_odd),
     .capture_stale(capture_stale),
@@ -528,20 +531,17 @@ module pcc
     .v_odd_q(v_odd_q),
     .v_last_i(v_last_i),
     .v_last_q(v_last_q),
-    .acc_de_i(acc_de_i),
-    .acc_de_q(acc_de_q),
-    .acc_do_i(acc_do_i),
-    .acc_do_q(acc_do_q),
-    .acc_ce_i(acc_ce_i),
-    .acc_ce_q(acc_ce_q),
-    .acc_co_i(acc_co_i),
-    .acc_co_q(acc_co_q),
+    .sum_i(sum_i),
+    .sum_q(sum_q),
     .direct_even(direct_even),
     .direct_odd(direct_odd),
+    .direct_stale_even(direct_stale_even),
+    .direct_stale_odd(direct_stale_odd),
     .engine0_valid(engine0_valid),
     .engine0_word(engine0_word),
     .engine0_stale(engine0_stale),
     .engine0_parity(engine0_parity),
+    .engine0_conj(engine0_conj),
     .engine0_tap(engine0_tap),
     .engine0_x_i(engine0_x_i),
     .engine0_x_q(engine0_x_q),
@@ -549,6 +549,7 @@ module pcc
     .engine1_word(engine1_word),
     .engine1_stale(engine1_stale),
     .engine1_parity(engine1_parity),
+    .engine1_conj(engine1_conj),
     .engine1_tap(engine1_tap),
     .engine1_x_i(engine1_x_i),
     .engine1_x_q(engine1_x_q)
@@ -562,14 +563,8 @@ module pcc
     .rx_sample_q(rx_sample_q),
     .capture_last(capture_last),
     .pass_valid_final(pass_valid_final),
-    .acc_de_i(acc_de_i),
-    .acc_de_q(acc_de_q),
-    .acc_do_i(acc_do_i),
-    .acc_do_q(acc_do_q),
-    .acc_ce_i(acc_ce_i),
-    .acc_ce_q(acc_ce_q),
-    .acc_co_i(acc_co_i),
-    .acc_co_q(acc_co_q),
+    .sum_i(sum_i),
+    .sum_q(sum_q),
     .slot_cycle(slot_cycle),
     .slot_gap(slot_gap),
     .out_valid(out_valid),
@@ -586,6 +581,7 @@ module pcc
     .capture_word(engine0_word),
     .capture_stale(engine0_stale),
     .capture_parity(engine0_parity),
+    .capture_conj(engine0_conj),
     .capture_tap(engine0_tap),
     .capture_x_i(engine0_x_i),
     .capture_x_q(engine0_x_q),
@@ -593,7 +589,7 @@ module pcc
     .error_i(out_i),
     .error_q(out_q),
     .error_apply(slot_adapting),
-    .error_conj(slot_parity),
+    .error_conj(slot_conj),
     .error_shift(slot_step_shift),
     .write_valid(lms0_write),
     .write_conj(lms0_conj),
@@ -611,6 +607,7 @@ module pcc
     .capture_word(engine1_word),
     .capture_stale(engine1_stale),
     .capture_parity(engine1_parity),
+    .capture_conj(engine1_conj),
     .capture_tap(engine1_tap),
     .capture_x_i(engine1_x_i),
     .capture_x_q(engine1_x_q),
@@ -618,7 +615,7 @@ module pcc
     .error_i(out_i),
     .error_q(out_q),
     .error_apply(slot_adapting),
-    .error_conj(slot_parity),
+    .error_conj(slot_conj),
     .error_shift(slot_step_shift),
     .write_valid(lms1_write),
     .write_conj(lms1_conj),
@@ -640,6 +637,8 @@ module pcc
     .capture_late_odd(capture_late_odd),
     .direct_even(direct_even),
     .direct_odd(direct_odd),
+    .direct_stale_even(direct_stale_even),
+    .direct_stale_odd(direct_stale_odd),
     .param_load(slot_cycle == 6'd15),
     .slot_adapting(slot_adapting),
     .slot_prev_adapting(slot_prev_adapting),
@@ -677,7 +676,7 @@ module pcc
     .gap_event(gap_event),
     .limit_event(limit_event),
     .sweep_start(sweep_start),
-    .sweep_issue(sweep_issue),
+    .sweep_launch(sweep_launch),
     .sweep_word(sweep_word),
     .access_clear(access_clear),
     .access_clear_conj(access_clear_conj),

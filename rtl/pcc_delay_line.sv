@@ -24,7 +24,7 @@ module pcc_delay_line (
 
   logic [10:0] next_read;
   logic [1:0]  reads_pending;
-  logic        read_issue;
+  logic        read_launch;
   logic [3:0]  port_csb;
   logic        port_web;
   logic [8:0]  port_addr;
@@ -39,7 +39,7 @@ module pcc_delay_line (
   logic [23:0] line_word;
 
   // Give writes the port, reads take the next free cycle
-  assign read_issue = ~ref_accept & (reads_pending != 2'd0);
+  assign read_launch = ~ref_accept & (reads_pending != 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,7 +60,7 @@ module pcc_delay_line (
       // Start each slot's reads after the newest window entry
       if (strobe) begin
         next_read <= read_pointer + 11'd1;
-      end else if (read_issue) begin
+      end else if (read_launch) begin
         next_read <= next_read + 11'd1;
       end
 
@@ -68,7 +68,7 @@ module pcc_delay_line (
       if (slot_cycle == 6'd8) begin
         reads_pending <= read_count;
         reads_done <= 2'd0;
-      end else if (read_issue) begin
+      end else if (read_launch) begin
         reads_pending <= reads_pending - 2'd1;
         reads_done <= reads_done + 2'd1;
       end
@@ -77,7 +77,7 @@ module pcc_delay_line (
       if (ref_accept) begin
         port_csb <= ~(4'b0001 << write_pointer[10:9]);
         port_web <= 1'b0;
-      end else if (read_issue) begin
+      end else if (read_launch) begin
         port_csb <= ~(4'b0001 << next_read[10:9]);
         port_web <= 1'b1;
       end else begin
@@ -85,7 +85,7 @@ module pcc_delay_line (
         port_web <= 1'b1;
       end
 
-      read_d1 <= read_issue;
+      read_d1 <= read_launch;
       read_d2 <= read_d1;
       read_d3 <= read_d2;
     end

@@ -13,6 +13,8 @@ module pcc_dll (
   input  logic        capture_late_odd,
   input  logic [31:0] direct_even,
   input  logic [31:0] direct_odd,
+  input  logic        direct_stale_even,
+  input  logic        direct_stale_odd,
 
   // Slot settings, taken before the next strobe replaces them
   input  logic        param_load,
@@ -42,14 +44,10 @@ module pcc_dll (
   logic               square_first;
   logic               square_late_even;
   logic               square_late_odd;
-  logic signed [31:0] square_even_i;
-  logic signed [31:0] square_even_q;
-  logic signed [31:0] square_odd_i;
-  logic signed [31:0] square_odd_q;
+  logic [32:0]        energy_even;
+  logic [32:0]        energy_odd;
   logic               term_valid;
   logic               term_first;
-  logic signed [33:0] energy_even;
-  logic signed [33:0] energy_odd;
   logic signed [34:0] term;
   logic signed [37:0] balance;
   logic               energy_clk;
@@ -72,6 +70,36 @@ module pcc_dll (
   logic               above;
   logic               below;
   logic               fire;
+
+  // Sum the squares of both halves of a tap word. Each square folds the sign
+  // into a 15-bit magnitude m, with x^2 = (m + s)^2 = m^2 + 2*s*m + s, and
+  // forms m^2 from its diagonal and doubled cross products only.
+  function automatic logic [32:0] tap_energy(input logic [31:0] tap);
+    logic        sign;
+    logic [14:0] magnitude;
+    logic [14:0] upper;
+    logic [32:0] diagonal;
+    logic [32:0] pairs;
+    logic [32:0] sum;
+    sum = 33'd0;
+    for (int half = 0; half < 2; half++) begin
+      sign = tap[16 * half + 15];
+      magnitude = tap[16 * half +: 15] ^ {15{sign}};
+      diagonal = 33'd0;
+      for (int b = 0; b < 15; b++) begin
+        diagonal[2 * b] = magnitude[b];
+      end
+      sum = sum + diagonal;
+      for (int b = 0; b < 14; b++) begin
+        upper = magnitude & ~((15'd2 << b) - 15'd1);
+        pairs = 33'(upper) << (b + 1);
+        sum = sum + (magnitude[b] ? pairs : 33'd0);
+      end
+      sum = sum + (sign ? 33'(magnitude) << 1 : 33'd0);
+      sum = sum + 33'(sign);
+    end
+    return sum;
+  endfunction
 
   // Take the slot settings
   always_ff @(posedge clk or negedge rst_n) begin
@@ -114,24 +142,22 @@ module pcc_dll (
     .gclk(energy_clk)
   );
 
-  // Square the taps
+  // Square the taps and sum each pair, zero for a tap that reads as zero
   always_ff @(posedge energy_clk) begin
-    square_even_i <= $signed(direct_even[31:16]) * $signed(direct_even[31:16]);
-    square_even_q <= $signed(direct_even[15:0]) * $signed(direct_even[15:0]);
-    square_odd_i <= $signed(direct_odd[31:16]) * $signed(direct_odd[31:16]);
-    square_odd_q <= $signed(direct_odd[15:0]) * $signed(direct_odd[15:0]);
+    energy_even <= direct_stale_even ? 33'd0 : tap_energy(direct_even);
+    energy_odd <= direct_stale_odd ? 33'd0 : tap_energy(direct_odd);
     square_first <= capture_first;
     square_late_even <= capture_late_even;
     square_late_odd <= capture_late_odd;
   end
 
-  // Sign each energy by its half of the taps
-  assign energy_even = 34'(square_even_i) + 34'(square_even_q);
-  assign energy_odd = 34'(square_odd_i) + 34'(square_odd_q);
-
+  // Sign each energy by its half of the taps. A negated energy is its
+  // complement plus one, so both negations share the one adder.
   always_ff @(posedge energy_clk) begin
-    term <= (square_late_even ? 35'(energy_even) : -35'(energy_even))
-          + (square_late_odd ? 35'(energy_odd) : -35'(energy_odd));
+    term <= (square_late_even ? 35'(energy_even) : ~35'(energy_even))
+          + (square_late_odd ? 35'(energy_odd) : ~35'(energy_odd))
+          + 35'(!square_late_even)
+          + 35'(!square_late_odd);
     term_first <= square_first;
   end
 

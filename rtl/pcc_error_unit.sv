@@ -1,4 +1,4 @@
-// Bank sum, error and output register
+// Error and output register
 module pcc_error_unit
   import pcc_pkg::*;
 (
@@ -13,14 +13,8 @@ module pcc_error_unit
   // Filter
   input  logic                        capture_last,
   input  logic                        pass_valid_final,
-  input  logic signed [ACC_WIDTH-1:0] acc_de_i,
-  input  logic signed [ACC_WIDTH-1:0] acc_de_q,
-  input  logic signed [ACC_WIDTH-1:0] acc_do_i,
-  input  logic signed [ACC_WIDTH-1:0] acc_do_q,
-  input  logic signed [ACC_WIDTH-1:0] acc_ce_i,
-  input  logic signed [ACC_WIDTH-1:0] acc_ce_q,
-  input  logic signed [ACC_WIDTH-1:0] acc_co_i,
-  input  logic signed [ACC_WIDTH-1:0] acc_co_q,
+  input  logic signed [ACC_WIDTH-15:0] sum_i,
+  input  logic signed [ACC_WIDTH-15:0] sum_q,
 
   // Slot
   input  logic [5:0]                  slot_cycle,
@@ -33,20 +27,11 @@ module pcc_error_unit
 );
 
   logic [3:0]                 last_delay;
-  logic signed [ACC_WIDTH:0]  direct_i;
-  logic signed [ACC_WIDTH:0]  direct_q;
-  logic signed [ACC_WIDTH:0]  conj_i;
-  logic signed [ACC_WIDTH:0]  conj_q;
-  // The 14 fraction bits only carry into the kept bits
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [ACC_WIDTH+1:0] total_i;
-  logic signed [ACC_WIDTH+1:0] total_q;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic                       sum_valid;
   logic signed [11:0]         d_i;
   logic signed [11:0]         d_q;
-  logic signed [ACC_WIDTH-13:0] scaled_i;
-  logic signed [ACC_WIDTH-13:0] scaled_q;
+  logic signed [ACC_WIDTH-15:0] scaled_i;
+  logic signed [ACC_WIDTH-15:0] scaled_q;
   logic signed [12:0]         y_i;
   logic signed [12:0]         y_q;
   logic signed [13:0]         diff_i;
@@ -65,21 +50,11 @@ module pcc_error_unit
     end
   end
 
-  // Add the branches; the rounding bias is already in the direct even bank
-  assign total_i = (ACC_WIDTH+2)'(direct_i) + (ACC_WIDTH+2)'(conj_i);
-  assign total_q = (ACC_WIDTH+2)'(direct_q) + (ACC_WIDTH+2)'(conj_q);
-
-  // Carry the banks to the error unit in branch pairs
+  // Carry the sum to the error unit. The rounding bias is already in it.
   always_ff @(posedge clk) begin
     if (last_delay[2]) begin
-      direct_i <= (ACC_WIDTH+1)'(acc_de_i) + (ACC_WIDTH+1)'(acc_do_i);
-      direct_q <= (ACC_WIDTH+1)'(acc_de_q) + (ACC_WIDTH+1)'(acc_do_q);
-      conj_i <= (ACC_WIDTH+1)'(acc_ce_i) + (ACC_WIDTH+1)'(acc_co_i);
-      conj_q <= (ACC_WIDTH+1)'(acc_ce_q) + (ACC_WIDTH+1)'(acc_co_q);
-    end
-    if (last_delay[3]) begin
-      scaled_i <= total_i[ACC_WIDTH+1:14];
-      scaled_q <= total_q[ACC_WIDTH+1:14];
+      scaled_i <= sum_i;
+      scaled_q <= sum_q;
     end
   end
 
@@ -91,14 +66,13 @@ module pcc_error_unit
     end
   end
 
-  // Round and saturate y, then subtract
-
+  // Saturate y and subtract
   always_comb begin
     y_i = 13'sd0;
     y_q = 13'sd0;
     if (sum_valid & ~slot_gap) begin
-      y_i = (scaled_i > 24'sd4095) ? 13'sd4095 : (scaled_i < -24'sd4096) ? -13'sd4096 : scaled_i[12:0];
-      y_q = (scaled_q > 24'sd4095) ? 13'sd4095 : (scaled_q < -24'sd4096) ? -13'sd4096 : scaled_q[12:0];
+      y_i = (scaled_i > 22'sd4095) ? 13'sd4095 : (scaled_i < -22'sd4096) ? -13'sd4096 : scaled_i[12:0];
+      y_q = (scaled_q > 22'sd4095) ? 13'sd4095 : (scaled_q < -22'sd4096) ? -13'sd4096 : scaled_q[12:0];
     end
   end
 

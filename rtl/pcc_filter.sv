@@ -11,6 +11,7 @@ module pcc_filter
   input  logic                        capture_last,
   input  logic [3:0]                  capture_word,
   input  logic                        capture_conj,
+  input  logic                        capture_parity,
   input  logic                        capture_wrap_even,
   input  logic                        capture_wrap_odd,
   input  logic [3:0]                  capture_stale,
@@ -35,25 +36,22 @@ module pcc_filter
   input  logic signed [12:0]          v_last_i,
   input  logic signed [12:0]          v_last_q,
 
-  // Bank accumulators
-  output logic signed [ACC_WIDTH-1:0] acc_de_i,
-  output logic signed [ACC_WIDTH-1:0] acc_de_q,
-  output logic signed [ACC_WIDTH-1:0] acc_do_i,
-  output logic signed [ACC_WIDTH-1:0] acc_do_q,
-  output logic signed [ACC_WIDTH-1:0] acc_ce_i,
-  output logic signed [ACC_WIDTH-1:0] acc_ce_q,
-  output logic signed [ACC_WIDTH-1:0] acc_co_i,
-  output logic signed [ACC_WIDTH-1:0] acc_co_q,
+  // Sum over the pass of all four banks, without its 14 fraction bits
+  output logic signed [ACC_WIDTH-15:0] sum_i,
+  output logic signed [ACC_WIDTH-15:0] sum_q,
 
   // Direct taps as read, for the delay-lock loop
   output logic [31:0]                 direct_even,
   output logic [31:0]                 direct_odd,
+  output logic                        direct_stale_even,
+  output logic                        direct_stale_odd,
 
   // Engine 0, even banks
   output logic                        engine0_valid,
   output logic [3:0]                  engine0_word,
   output logic                        engine0_stale,
   output logic                        engine0_parity,
+  output logic                        engine0_conj,
   output logic [31:0]                 engine0_tap,
   output logic signed [12:0]          engine0_x_i,
   output logic signed [12:0]          engine0_x_q,
@@ -63,15 +61,30 @@ module pcc_filter
   output logic [3:0]                  engine1_word,
   output logic                        engine1_stale,
   output logic                        engine1_parity,
+  output logic                        engine1_conj,
   output logic [31:0]                 engine1_tap,
   output logic signed [12:0]          engine1_x_i,
   output logic signed [12:0]          engine1_x_q
 );
 
-  logic [31:0]        read_de;
-  logic [31:0]        read_do;
-  logic [31:0]        read_ce;
-  logic [31:0]        read_co;
+  logic signed [29:0] common_de;
+  logic signed [29:0] cross_i_de;
+  logic signed [29:0] cross_q_de;
+  logic signed [29:0] common_do;
+  logic signed [29:0] cross_i_do;
+  logic signed [29:0] cross_q_do;
+  logic signed [29:0] common_ce;
+  logic signed [29:0] cross_i_ce;
+  logic signed [29:0] cross_q_ce;
+  logic signed [29:0] common_co;
+  logic signed [29:0] cross_i_co;
+  logic signed [29:0] cross_q_co;
+  logic               first_d1;
+  logic               first_d2;
+  logic signed [ACC_WIDTH-1:0] acc_i;
+  logic signed [ACC_WIDTH-1:0] acc_q;
+  logic signed [ACC_WIDTH-1:0] start_i;
+  logic signed [ACC_WIDTH-1:0] start_q;
   logic signed [12:0] branch_even_i;
   logic signed [12:0] branch_even_q;
   logic signed [12:0] branch_odd_i;
@@ -84,58 +97,87 @@ module pcc_filter
   logic signed [12:0] fixed_i;
   logic signed [12:0] fixed_q;
 
-  // Zero the taps that read as zero
-  assign read_de = capture_stale[0] ? 32'd0 : tap_de;
-  assign read_do = capture_stale[1] ? 32'd0 : tap_do;
-  assign read_ce = capture_stale[2] ? 32'd0 : tap_ce;
-  assign read_co = capture_stale[3] ? 32'd0 : tap_co;
-  assign direct_even = read_de;
-  assign direct_odd = read_do;
+  localparam int ROUNDING = 8192;
 
-  // Four complex MACs; the direct even bank carries the output rounding
-  pcc_cmac #(.CONJUGATE(1'b0), .BIAS(8192)) u_mac_de (
+  // Pass the direct taps to the delay-lock loop
+  assign direct_even = tap_de;
+  assign direct_odd = tap_do;
+  assign direct_stale_even = capture_stale[0];
+  assign direct_stale_odd = capture_stale[1];
+
+  // Four complex multipliers
+  pcc_cmac #(.CONJUGATE(1'b0)) u_mac_de (
     .clk(clk),
-    .first(capture_first),
-    .tap_i(read_de[31:16]),
-    .tap_q(read_de[15:0]),
+    .stale(capture_stale[0]),
+    .tap_i(tap_de[31:16]),
+    .tap_q(tap_de[15:0]),
     .x_i(u_even_i),
     .x_q(u_even_q),
-    .acc_i(acc_de_i),
-    .acc_q(acc_de_q)
+    .product_common(common_de),
+    .product_i(cross_i_de),
+    .product_q(cross_q_de)
   );
 
-  pcc_cmac #(.CONJUGATE(1'b0), .BIAS(0)) u_mac_do (
+  pcc_cmac #(.CONJUGATE(1'b0)) u_mac_do (
     .clk(clk),
-    .first(capture_first),
-    .tap_i(read_do[31:16]),
-    .tap_q(read_do[15:0]),
+    .stale(capture_stale[1]),
+    .tap_i(tap_do[31:16]),
+    .tap_q(tap_do[15:0]),
     .x_i(u_odd_i),
     .x_q(u_odd_q),
-    .acc_i(acc_do_i),
-    .acc_q(acc_do_q)
+    .product_common(common_do),
+    .product_i(cross_i_do),
+    .product_q(cross_q_do)
   );
 
-  pcc_cmac #(.CONJUGATE(1'b1), .BIAS(0)) u_mac_ce (
+  pcc_cmac #(.CONJUGATE(1'b1)) u_mac_ce (
     .clk(clk),
-    .first(capture_first),
-    .tap_i(read_ce[31:16]),
-    .tap_q(read_ce[15:0]),
+    .stale(capture_stale[2]),
+    .tap_i(tap_ce[31:16]),
+    .tap_q(tap_ce[15:0]),
     .x_i(v_even_i),
     .x_q(v_even_q),
-    .acc_i(acc_ce_i),
-    .acc_q(acc_ce_q)
+    .product_common(common_ce),
+    .product_i(cross_i_ce),
+    .product_q(cross_q_ce)
   );
 
-  pcc_cmac #(.CONJUGATE(1'b1), .BIAS(0)) u_mac_co (
+  pcc_cmac #(.CONJUGATE(1'b1)) u_mac_co (
     .clk(clk),
-    .first(capture_first),
-    .tap_i(read_co[31:16]),
-    .tap_q(read_co[15:0]),
+    .stale(capture_stale[3]),
+    .tap_i(tap_co[31:16]),
+    .tap_q(tap_co[15:0]),
     .x_i(v_odd_i),
     .x_q(v_odd_q),
-    .acc_i(acc_co_i),
-    .acc_q(acc_co_q)
+    .product_common(common_co),
+    .product_i(cross_i_co),
+    .product_q(cross_q_co)
   );
+
+  // Accumulate all banks over the pass, with the output rounding as the start value
+  always_ff @(posedge clk) begin
+    first_d1 <= capture_first;
+    first_d2 <= first_d1;
+  end
+
+  assign start_i = first_d2 ? ACC_WIDTH'(ROUNDING) : acc_i;
+  assign start_q = first_d2 ? ACC_WIDTH'(ROUNDING) : acc_q;
+
+  always_ff @(posedge clk) begin
+    acc_i <= start_i
+           + ACC_WIDTH'(common_de) - ACC_WIDTH'(cross_q_de)
+           + ACC_WIDTH'(common_do) - ACC_WIDTH'(cross_q_do)
+           + ACC_WIDTH'(common_ce) - ACC_WIDTH'(cross_q_ce)
+           + ACC_WIDTH'(common_co) - ACC_WIDTH'(cross_q_co);
+    acc_q <= start_q
+           + ACC_WIDTH'(common_de) + ACC_WIDTH'(cross_i_de)
+           + ACC_WIDTH'(common_do) + ACC_WIDTH'(cross_i_do)
+           + ACC_WIDTH'(common_ce) + ACC_WIDTH'(cross_i_ce)
+           + ACC_WIDTH'(common_co) + ACC_WIDTH'(cross_i_co);
+  end
+
+  assign sum_i = acc_i[ACC_WIDTH-1:14];
+  assign sum_q = acc_q[ACC_WIDTH-1:14];
 
   // Select the branch being updated
   assign branch_even_i = capture_conj ? v_even_i : u_even_i;
@@ -149,8 +191,9 @@ module pcc_filter
   assign engine0_valid = capture_valid;
   assign engine0_word = capture_word;
   assign engine0_stale = capture_conj ? capture_stale[2] : capture_stale[0];
-  assign engine0_parity = capture_conj;
-  assign engine0_tap = capture_conj ? read_ce : read_de;
+  assign engine0_parity = capture_parity;
+  assign engine0_conj = capture_conj;
+  assign engine0_tap = capture_conj ? tap_ce : tap_de;
   assign engine0_x_i = capture_wrap_even ? branch_last_i : branch_odd_i;
   assign engine0_x_q = capture_wrap_even ? branch_last_q : branch_odd_q;
 
@@ -175,8 +218,9 @@ module pcc_filter
   always_ff @(posedge clk) begin
     engine1_word <= capture_word;
     engine1_stale <= capture_conj ? capture_stale[3] : capture_stale[1];
-    engine1_parity <= capture_conj;
-    engine1_tap <= capture_conj ? read_co : read_do;
+    engine1_parity <= capture_parity;
+    engine1_conj <= capture_conj;
+    engine1_tap <= capture_conj ? tap_co : tap_do;
     fixed <= capture_wrap_odd | capture_last;
     fixed_i <= capture_wrap_odd ? branch_last_i : saved_first_i;
     fixed_q <= capture_wrap_odd ? branch_last_q : saved_first_q;

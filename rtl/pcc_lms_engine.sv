@@ -9,6 +9,7 @@ module pcc_lms_engine (
   input  logic [3:0]         capture_word,
   input  logic               capture_stale,
   input  logic               capture_parity,
+  input  logic               capture_conj,
   input  logic [31:0]        capture_tap,
   input  logic signed [12:0] capture_x_i,
   input  logic signed [12:0] capture_x_q,
@@ -36,14 +37,17 @@ module pcc_lms_engine (
   logic [3:0]                 hold_word [HOLD + 2];
   logic                       hold_stale [HOLD + 2];
   logic                       hold_parity [HOLD + 2];
+  logic                       hold_conj [HOLD - 1];
   logic [31:0]                hold_tap [HOLD + 2];
   logic signed [12:0]         hold_x_i [HOLD];
   logic signed [12:0]         hold_x_q [HOLD];
+  logic signed [13:0]         hold_x_pair;
   logic                       hold_enable;
   logic                       hold_clk;
 
   logic signed [11:0]         e_i;
-  logic signed [11:0]         e_q;
+  logic signed [13:0]         e_pair;
+  logic signed [12:0]         e_diff;
   logic                       apply;
   logic                       conj;
   logic [4:0]                 shift;
@@ -51,10 +55,9 @@ module pcc_lms_engine (
   logic                       stage1_valid;
   logic                       stage1_conj;
   logic [4:0]                 stage1_shift;
-  logic signed [24:0]         product_ii;
-  logic signed [24:0]         product_qq;
-  logic signed [24:0]         product_iq;
-  logic signed [24:0]         product_qi;
+  logic signed [25:0]         product_common;
+  logic signed [26:0]         product_i;
+  logic signed [25:0]         product_q;
 
   logic                       stage2_valid;
   logic                       stage2_conj;
@@ -85,10 +88,13 @@ module pcc_lms_engine (
     end
   end
 
+  // Pre-add the error for three real products. The direct branch uses
+  // e * conj(u), so its pair sum enters negated.
   always_ff @(posedge clk) begin
     if (error_load) begin
       e_i <= error_i;
-      e_q <= error_q;
+      e_pair <= error_conj ? 14'(error_i) + 14'(error_q) : -14'(error_i) - 14'(error_q);
+      e_diff <= 13'(error_q) - 13'(error_i);
     end
   end
 
@@ -116,17 +122,25 @@ module pcc_lms_engine (
     .gclk(hold_clk)
   );
 
+  // Clear a tap that reads as zero as it enters the hold pipeline
   always_ff @(posedge hold_clk) begin
     hold_word[0] <= capture_word;
     hold_stale[0] <= capture_stale;
     hold_parity[0] <= capture_parity;
-    hold_tap[0] <= capture_tap;
+    hold_conj[0] <= capture_conj;
+    for (int n = 1; n < HOLD - 1; n++) begin
+      hold_conj[n] <= hold_conj[n - 1];
+    end
+    hold_tap[0] <= capture_stale ? 32'd0 : capture_tap;
     hold_x_i[0] <= capture_x_i;
     hold_x_q[0] <= capture_x_q;
     for (int n = 1; n < HOLD; n++) begin
       hold_x_i[n] <= hold_x_i[n - 1];
       hold_x_q[n] <= hold_x_q[n - 1];
     end
+    // Pre-add the entry, with q negated for the direct branch
+    hold_x_pair <= hold_conj[HOLD - 2] ? 14'(hold_x_i[HOLD - 2]) + 14'(hold_x_q[HOLD - 2])
+                                         : 14'(hold_x_i[HOLD - 2]) - 14'(hold_x_q[HOLD - 2]);
     for (int n = 1; n < HOLD + 2; n++) begin
       hold_word[n] <= hold_word[n - 1];
       hold_stale[n] <= hold_stale[n - 1];
@@ -149,23 +163,17 @@ module pcc_lms_engine (
   end
 
   always_ff @(posedge clk) begin
-    product_ii <= e_i * hold_x_i[HOLD - 1];
-    product_qq <= e_q * hold_x_q[HOLD - 1];
-    product_iq <= e_i * hold_x_q[HOLD - 1];
-    product_qi <= e_q * hold_x_i[HOLD - 1];
+    product_common <= e_i * hold_x_pair;
+    product_i <= hold_x_q[HOLD - 1] * e_pair;
+    product_q <= hold_x_i[HOLD - 1] * e_diff;
     stage1_conj <= conj;
     stage1_shift <= shift;
   end
 
   // Form e * conj(u) or e * v and add the rounding constant
   always_comb begin
-    if (stage1_conj) begin
-      sum_i = 26'(product_ii) - 26'(product_qq);
-      sum_q = 26'(product_iq) + 26'(product_qi);
-    end else begin
-      sum_i = 26'(product_ii) + 26'(product_qq);
-      sum_q = 26'(product_qi) - 26'(product_iq);
-    end
+    sum_i = 26'(27'(product_common) - product_i);
+    sum_q = product_common + product_q;
     rounding = (stage1_shift == 5'd0) ? 33'sd0 : (33'sd1 <<< (stage1_shift - 5'd1));
   end
 

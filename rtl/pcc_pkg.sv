@@ -5,7 +5,7 @@ package pcc_pkg;
   localparam int TAPS = 32;
   localparam int WINDOW = TAPS + 1;
 
-  // Bank accumulator, 32 products of 16 by 13 bits with headroom for the bank sum
+  // Pass accumulator, 128 products of 16 by 13 bits over all four banks
   localparam int ACC_WIDTH = 36;
 
   // Residual delay range

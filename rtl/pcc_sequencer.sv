@@ -35,6 +35,7 @@ module pcc_sequencer
   // Slot state
   output logic [5:0]  slot_cycle,
   output logic        slot_parity,
+  output logic        slot_conj,
   output logic        slot_adapting,
   output logic        slot_prev_adapting,
   output logic        slot_gap,
@@ -68,6 +69,7 @@ module pcc_sequencer
   output logic        capture_last,
   output logic [3:0]  capture_word,
   output logic        capture_conj,
+  output logic        capture_parity,
   output logic        capture_dll,
   output logic        capture_late_even,
   output logic        capture_late_odd,
@@ -99,7 +101,7 @@ module pcc_sequencer
   // Clear sweep
   input  logic        sweep_start,
   input  logic        lms_busy,
-  output logic        sweep_issue,
+  output logic        sweep_launch,
   output logic [3:0]  sweep_word,
   output logic        sweeping,
 
@@ -111,6 +113,7 @@ module pcc_sequencer
 
   logic        slot_en;
   logic        parity_next;
+  logic        conj_next;
   logic [1:0]  pending_valid;
   logic [1:0]  pending_later;
   logic        move_now;
@@ -143,10 +146,12 @@ module pcc_sequencer
   logic [11:0] delay_request;
   logic        request_ok;
   logic        context_conj;
+  logic        context_parity;
   logic        context_dll;
   logic        select_active;
   logic [3:0]  select_word;
   logic        select_conj;
+  logic        select_parity;
   logic        select_dll;
   logic [3:0]  select_stale;
   logic [31:0] stale_direct_next;
@@ -158,6 +163,9 @@ module pcc_sequencer
 
   // Index the strobe being taken
   assign parity_next = ~slot_parity;
+
+  // Update the conjugate branch when j mod 4 is 2 or 3
+  assign conj_next = parity_next ? slot_conj : ~slot_conj;
 
   // Apply a move due at this strobe
   assign move_now = pending_valid[parity_next];
@@ -227,6 +235,7 @@ module pcc_sequencer
     if (!rst_n) begin
       slot_cycle <= 6'd63;
       slot_parity <= 1'b1;
+      slot_conj <= 1'b1;
       slot_adapting <= 1'b0;
       slot_prev_adapting <= 1'b0;
       slot_gap <= 1'b0;
@@ -245,6 +254,7 @@ module pcc_sequencer
       if (rx_accept) begin
         slot_cycle <= 6'd1;
         slot_parity <= parity_next;
+        slot_conj <= conj_next;
         slot_adapting <= adapt_now;
         slot_prev_adapting <= slot_adapting;
         slot_gap <= gap;
@@ -350,16 +360,19 @@ module pcc_sequencer
       read_active <= 1'b0;
       read_word <= 4'd0;
       context_conj <= 1'b0;
+      context_parity <= 1'b0;
       context_dll <= 1'b0;
       select_active <= 1'b0;
       select_word <= 4'd0;
       select_conj <= 1'b0;
+      select_parity <= 1'b0;
       select_dll <= 1'b0;
       capture_valid <= 1'b0;
       capture_first <= 1'b0;
       capture_last <= 1'b0;
       capture_word <= 4'd0;
       capture_conj <= 1'b0;
+      capture_parity <= 1'b0;
       capture_dll <= 1'b0;
     end else begin
       read_active <= read_next_active;
@@ -367,18 +380,21 @@ module pcc_sequencer
         read_word <= read_next_word;
       end
       if (rx_accept) begin
-        context_conj <= parity_next;
+        context_conj <= conj_next;
+        context_parity <= parity_next;
         context_dll <= adapt_now & cfg_dll_en;
       end
       select_active <= read_active;
       select_word <= read_word;
       select_conj <= context_conj;
+      select_parity <= context_parity;
       select_dll <= context_dll;
       capture_valid <= select_active;
       capture_first <= select_active & (select_word == 4'd0);
       capture_last <= select_active & (select_word == 4'd15);
       capture_word <= select_word;
       capture_conj <= select_conj;
+      capture_parity <= select_parity;
       capture_dll <= select_dll;
     end
   end
@@ -404,7 +420,7 @@ module pcc_sequencer
   end
 
   // Sweep all banks, never on the word port 1 reads
-  assign sweep_issue = sweeping & ~lms_busy & ~(read_next_active & (read_next_word == sweep_word));
+  assign sweep_launch = sweeping & ~lms_busy & ~(read_next_active & (read_next_word == sweep_word));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -413,7 +429,7 @@ module pcc_sequencer
     end else if (sweep_start) begin
       sweeping <= 1'b1;
       sweep_word <= 4'd0;
-    end else if (sweep_issue) begin
+    end else if (sweep_launch) begin
       sweep_word <= sweep_word + 4'd1;
       if (sweep_word == 4'd15) begin
         sweeping <= 1'b0;
@@ -464,7 +480,7 @@ module pcc_sequencer
         stale_direct_next[access_clear_tap] = 1'b0;
       end
     end
-    if (sweep_issue) begin
+    if (sweep_launch) begin
       stale_direct_next[{sweep_word, 1'b0}] = 1'b0;
       stale_direct_next[{sweep_word, 1'b1}] = 1'b0;
       stale_conj_next[{sweep_word, 1'b0}] = 1'b0;

@@ -22,8 +22,23 @@ module pcc_stream_ports (
 
   logic       rx_valid_q;
   logic       ref_valid_q;
+  logic [3:0] settle;
+  logic       ready;
   logic [4:0] rx_spacing;
   logic [4:0] ref_spacing;
+
+  // Hold the strobes off for the first 16 edges with core_rst_n high. The
+  // reset synchronizer takes two of them, so this counter covers 14 more
+  // while the configuration copy arrives.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 4'd0;
+    end else if (!ready) begin
+      settle <= settle + 4'd1;
+    end
+  end
+
+  assign ready = (settle == 4'd14);
 
   // Register the strobes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -31,8 +46,8 @@ module pcc_stream_ports (
       rx_valid_q <= 1'b0;
       ref_valid_q <= 1'b0;
     end else begin
-      rx_valid_q <= rx_valid;
-      ref_valid_q <= ref_valid;
+      rx_valid_q <= rx_valid & ready;
+      ref_valid_q <= ref_valid & ready;
     end
   end
 

@@ -33,7 +33,7 @@ module pcc_tap_access
 
   // Sweep and flag control
   output logic             sweep_start,
-  input  logic             sweep_issue,
+  input  logic             sweep_launch,
   input  logic [3:0]       sweep_word,
   output logic             access_clear,
   output logic             access_clear_conj,
@@ -82,7 +82,7 @@ module pcc_tap_access
   logic [4:0]    request_tap;
   logic [3:0]    lms_hit;
   logic          port_free;
-  logic          access_issue;
+  logic          access_launch;
   logic          access_stale;
 
   // Assemble the status word
@@ -102,7 +102,7 @@ module pcc_tap_access
   // Serve a tap between LMS writes, and write only beside another port 1 word
   assign port_free = ~sweeping & ~lms_hit[access_bank]
                    & ~(access_write & read_next_active & (read_next_word == access_word));
-  assign access_issue = (state == WAIT_PORT) & core_req & port_free;
+  assign access_launch = (state == WAIT_PORT) & core_req & port_free;
   assign access_stale = access_conj ? stale_conj[access_tap] : stale_direct[access_tap];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -239,10 +239,10 @@ module pcc_tap_access
       bank_web <= 4'hF;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (lms_hit[b] | sweep_issue) begin
+        if (lms_hit[b] | sweep_launch) begin
           bank_csb[b] <= 1'b0;
           bank_web[b] <= 1'b0;
-        end else if (access_issue & (access_bank == 2'(b))) begin
+        end else if (access_launch & (access_bank == 2'(b))) begin
           bank_csb[b] <= 1'b0;
           bank_web[b] <= ~access_write;
         end else begin
@@ -258,7 +258,7 @@ module pcc_tap_access
       if (lms_hit[b]) begin
         bank_addr[b] <= {4'd0, b[0] ? lms1_word : lms0_word};
         bank_din[b] <= b[0] ? lms1_data : lms0_data;
-      end else if (sweep_issue) begin
+      end else if (sweep_launch) begin
         bank_addr[b] <= {4'd0, sweep_word};
         bank_din[b] <= 32'd0;
       end else begin

@@ -69,3 +69,30 @@ reason = "four-phase handshake levels and the core's running state, each through
 scheme = "qualified"
 from = ["u_apb.ctrl", "u_apb.step_shift", "u_apb.init_delay", "u_apb.nco_freq", "u_apb.dll_gain", "u_apb.dll_threshold", "u_apb.dll_dwell", "u_apb.held_*", "u_apb.write_pending", "u_apb.u_core_access.result_*"]
 reason = "configuration and access fields are held in their source registers while the four-phase request is up; the destination loads them only on the synchronized request or acknowledge edge"
+
+# Drivers and loads of every port, derived in the specification's port budgets
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# Functional ports in shift mode keep their functional budgets
+[[timing.port]]
+name = ["ref_*", "rx_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = ["paddr*", "psel", "penable", "pwrite", "pwdata*"]
+modes = ["shift"]
+input_ns = [0.0, 11.0]
+
+[[timing.port]]
+name = ["prdata*", "pready", "pslverr"]
+modes = ["shift"]
+output_ns = [0.0, 11.0]

@@ -132,7 +132,7 @@ package pcc_model_pkg;
                         A_DLL_THRESHOLD, A_DLL_DWELL};
   endfunction
 
-  // arithmetic helpers
+  // Arithmetic functions
   function automatic longint sat(longint v, int bits);
     longint hi = (longint'(1) <<< (bits - 1)) - 1;
     longint lo = -(longint'(1) <<< (bits - 1));
@@ -280,15 +280,16 @@ package pcc_model_pkg;
     int adapting_slots;
 
     function new();
-      reset_core(0, regs_reset(), 0);
+      reset_core(0, regs_reset());
     endfunction
 
     // Core reset: everything but the delay line. The sweep that follows
-    // clears the taps.
-    function void reset_core(longint cycle, regs_t regs, bit ref_uses_copy);
+    // clears the taps. The core takes the APB configuration before it
+    // accepts a strobe, so reference strobes ahead of the first received
+    // strobe already use its F.
+    function void reset_core(longint cycle, regs_t regs);
       copy = config_of(regs);
-      cfg = config_of(regs_reset());
-      if (ref_uses_copy) cfg.nco_freq = copy.nco_freq;
+      cfg = copy;
       w = 0;
       r = 0;
       delay = 0;
@@ -646,7 +647,7 @@ package pcc_model_pkg;
         int p = phys(k);
         longint pi, pq;
         int ti, tq;
-        if (j % 2 == 0) begin
+        if (j % 4 < 2) begin
           read_direct(k, ti, tq);
           pi = longint'(ei) * x.ui + longint'(eq) * x.uq;
           pq = longint'(eq) * x.ui - longint'(ei) * x.uq;
@@ -785,6 +786,7 @@ package pcc_model_pkg;
     int pending_tap;
     bit [31:0] pending_value;
     longint last_ref_cycle;
+    bit aborted;
     int max_histories;
     int forks;
     string last_error;
@@ -793,27 +795,25 @@ package pcc_model_pkg;
       pcc_model m = new();
       hyp.push_back(m);
       pending = P_NONE;
+      aborted = 0;
       last_ref_cycle = -1;
       max_histories = 1;
       forks = 0;
     endfunction
 
+    // Called at the first edge that accepts a strobe. A configuration
+    // write still waiting for the core stays pending, because it lands
+    // in the new copy at some later strobe.
     function void reset_core(longint cycle, regs_t regs);
-      pcc_model a = new();
-      pcc_model b = new();
-      // F for reference strobes before the first received strobe is
-      // either the reset value or the APB value; both are kept.
-      a.reset_core(cycle, regs, 0);
-      a.line_i = hyp[0].line_i;
-      a.line_q = hyp[0].line_q;
-      b.reset_core(cycle, regs, 1);
-      b.line_i = hyp[0].line_i;
-      b.line_q = hyp[0].line_q;
+      pcc_model m = new();
+      m.reset_core(cycle, regs);
+      m.line_i = hyp[0].line_i;
+      m.line_q = hyp[0].line_q;
       hyp.delete();
-      hyp.push_back(a);
-      hyp.push_back(b);
+      hyp.push_back(m);
       due.delete();
-      pending = P_NONE;
+      if (pending != P_CONFIG || aborted) pending = P_NONE;
+      aborted = 0;
       merge();
     endfunction
 
@@ -830,12 +830,14 @@ package pcc_model_pkg;
 
     // A transfer begins (setup phase seen by the core side)
     function void begin_config(config_t c);
+      settle_aborted();
       pending = P_CONFIG;
       pending_config = c;
       foreach (hyp[n]) hyp[n].pending_done = 0;
     endfunction
 
     function void begin_tap_write(bit conj, int k, bit [31:0] value, longint cycle);
+      settle_aborted();
       pending = P_TAP;
       pending_conj = conj;
       pending_tap = k;
@@ -844,6 +846,7 @@ package pcc_model_pkg;
     endfunction
 
     function void begin_clear(longint cycle);
+      settle_aborted();
       pending = P_CLEAR;
       fork_landing(cycle);
     endfunction
@@ -864,7 +867,7 @@ package pcc_model_pkg;
 
     // The transfer has ended; accepted tells whether it changed anything.
     function void end_transfer(bit accepted, longint cycle);
-      if (pending == P_NONE) return;
+      if (pending == P_NONE || aborted) return;
       if (accepted) begin
         foreach (hyp[n])
           if (!hyp[n].pending_done) apply_pending(hyp[n], cycle);
@@ -877,6 +880,21 @@ package pcc_model_pkg;
       end
       foreach (hyp[n]) hyp[n].pending_done = 0;
       pending = P_NONE;
+      merge();
+    endfunction
+
+    // An access cut off by presetn may or may not reach the core. Keep it
+    // pending, so that it may still land before any strobe, until the
+    // next transfer begins; then keep the histories with and without it.
+    function void abort_transfer();
+      if (pending != P_NONE) aborted = 1;
+    endfunction
+
+    function void settle_aborted();
+      if (!aborted) return;
+      foreach (hyp[n]) hyp[n].pending_done = 0;
+      pending = P_NONE;
+      aborted = 0;
       merge();
     endfunction
 
@@ -969,15 +987,24 @@ package pcc_model_pkg;
       foreach (hyp[n]) hyp[n].expect_q.delete();
     endfunction
 
+    // Drop the histories that cannot give the value read, so that an
+    // access of unknown outcome is resolved by reading its tap back.
     function bit tap_read_ok(bit conj, int k, bit [31:0] value, longint t0, longint t1, output string seen);
-      bit [31:0] values[$];
-      foreach (hyp[n]) hyp[n].tap_candidates(conj, k, t0, t1, values);
+      pcc_model keep[$];
       seen = "";
-      foreach (values[n]) begin
-        if (values[n] == value) return 1;
-        if (n < 6) seen = {seen, $sformatf(" %08h", values[n])};
+      foreach (hyp[n]) begin
+        bit [31:0] values[$];
+        bit match = 0;
+        hyp[n].tap_candidates(conj, k, t0, t1, values);
+        foreach (values[m]) begin
+          if (values[m] == value) match = 1;
+          if (n == 0 && m < 6) seen = {seen, $sformatf(" %08h", values[m])};
+        end
+        if (match) keep.push_back(hyp[n]);
       end
-      return 0;
+      if (keep.size() == 0) return 0;
+      if (!aborted) hyp = keep;
+      return 1;
     endfunction
 
     function bit delay_read_ok(int value, longint t0, longint t1);

@@ -160,9 +160,12 @@ module pcc_tb;
   int ref_sent;
   int ref_count;
 
-  // core reset tracking
+  // core reset tracking; no strobe is taken in the first HOLD_OFF edges
+  // after core_rst_n rises
+  localparam int HOLD_OFF = 16;
   bit core_seen_low;
   int core_high_edges;
+  int first_rx_edge;
   bit core_ready;
   realtime core_fall_time;
   realtime core_rise_time;
@@ -304,6 +307,7 @@ module pcc_tb;
     ref_count = 0;
     core_seen_low = 0;
     core_high_edges = 0;
+    first_rx_edge = -1;
     core_ready = 0;
     core_fall_time = 0;
     core_rise_time = 0;
@@ -374,13 +378,14 @@ module pcc_tb;
       if (core_seen_low == 0 || core_high_edges > 0) model.drop_outputs();
       core_seen_low = 1;
       core_high_edges = 0;
+      first_rx_edge = -1;
       core_ready = 0;
       last_i = 0;
       last_q = 0;
       rx_cycles.delete();
     end else if (core_seen_low) begin
       core_high_edges++;
-      if (core_high_edges == 3) begin
+      if (core_high_edges == HOLD_OFF + 1) begin
         model.reset_core(cycle, shadow);
         core_ready = 1;
       end
@@ -392,6 +397,7 @@ module pcc_tb;
       if (rx_valid === 1'b1) begin
         if (model.rx_strobe(cycle, s12(rx_i), s12(rx_q))) begin
           rx_cycles.push_back(cycle);
+          if (first_rx_edge < 0) first_rx_edge = core_high_edges;
           accepted_rx++;
           if (measuring) power_in += real'(s12(rx_i)) ** 2 + real'(s12(rx_q)) ** 2;
           if (measuring && accepted_rx % 2 == 1) power_in_odd += real'(s12(rx_i)) ** 2 + real'(s12(rx_q)) ** 2;
@@ -574,6 +580,8 @@ module pcc_tb;
     pwdata <= 0;
   endtask
 
+  localparam int TAP_LATENCY = 32;
+
   function automatic string hex3(bit [11:0] a);
     return $sformatf("%03h", a);
   endfunction
@@ -592,7 +600,7 @@ module pcc_tb;
     valid = regs_write(pending_regs, addr, value);
     apb(1, addr, value, rdata, valid ? 1 : 0);
     if (last_aborted) begin
-      model.end_transfer(0, cycle);
+      model.abort_transfer();
       return;
     end
     state = core_state(last_rt0, last_rt1);
@@ -700,7 +708,7 @@ module pcc_tb;
     bit served;
     string seen;
     reg_read(tap_addr(conj, k), value);
-    core_access_result($sformatf("tap read %s", hex3(tap_addr(conj, k))), 24, 0, served);
+    core_access_result($sformatf("tap read %s", hex3(tap_addr(conj, k))), TAP_LATENCY, 0, served);
     if (served && !model.tap_read_ok(conj, k, value, last_t0, last_t1, seen))
       fail($sformatf("%s tap %0d read %08h, expected one of%s", conj ? "conjugate" : "direct", k, value, seen));
   endtask
@@ -712,11 +720,12 @@ module pcc_tb;
     int drained;
     apb(1, tap_addr(conj, k), value, rdata, 2, conj, k);
     drained = model.drained_state(last_t0, last_t1);
-    core_access_result($sformatf("tap write %s", hex3(tap_addr(conj, k))), 24, drained == 0, served, drained == -1);
+    core_access_result($sformatf("tap write %s", hex3(tap_addr(conj, k))), TAP_LATENCY, drained == 0, served, drained == -1);
     if (drained == -1 && core_state(last_rt0, last_rt1) == CORE_OUT)
       note($sformatf("tap write %s at the drain boundary: %s", hex3(tap_addr(conj, k)), last_err ? "refused" : "taken"));
     taken = !last_err && !last_aborted;
-    model.end_transfer(taken, cycle);
+    if (last_aborted) model.abort_transfer();
+    else model.end_transfer(taken, cycle);
   endtask
 
   task automatic clear_command(output bit taken);
@@ -727,7 +736,8 @@ module pcc_tb;
     drained = model.drained_state(last_t0, last_t1);
     core_access_result("COMMAND.CLEAR", 10, drained == 0, served, drained == -1);
     taken = !last_err && !last_aborted;
-    model.end_transfer(taken, cycle);
+    if (last_aborted) model.abort_transfer();
+    else model.end_transfer(taken, cycle);
   endtask
 
   // Expect an error answer, with nothing changed
@@ -782,12 +792,19 @@ module pcc_tb;
     pclk_cycles(14);
   endtask
 
-  // Release the core reset so that the next rx strobe meets the edge
-  // given by offset (3 is the first edge that accepts it).
+  // Release the core reset so that an rx strobe meets the edge given by
+  // offset (HOLD_OFF + 1 is the first edge that accepts it).
   task automatic core_release_before_rx(int offset);
     while ((cycle + offset - slot_origin) % 16 != rx_phase) @(posedge core_clk);
     #(core_period / 2.0);
     core_rst_n = 1;
+  endtask
+
+  // Check the edge, counted from the release, of the first rx strobe taken
+  task automatic expect_first_rx(int edge_index);
+    note($sformatf("first rx strobe taken at edge %0d after the core reset", first_rx_edge));
+    if (first_rx_edge != edge_index)
+      fail($sformatf("first rx strobe taken at edge %0d after the core reset, expected %0d", first_rx_edge, edge_index));
   endtask
 
   // ------------------------------------------------------------------
@@ -1059,8 +1076,8 @@ module pcc_tb;
     configure(24, 11, doppler, C_EN | C_ADAPT);
     resume_streams();
     passthrough_power(50, p0);
-    wait_outputs(500);
-    expect_residual(200, p0, 10.0, "before the core reset");
+    wait_outputs(600);
+    expect_residual(200, p0, 30.0, "before the core reset");
 
     note("core reset alone in mid-traffic, 200 ns");
     core_cycles(rnd_range(0, 15));
@@ -1069,19 +1086,21 @@ module pcc_tb;
     wait_outputs(24 + 33);
     expect_delay(24, "after the core reset");
     wait_outputs(500);
-    expect_residual(200, p0, 10.0, "re-converged after the core reset");
+    expect_residual(200, p0, 30.0, "re-converged after the core reset");
 
     note("core reset ending just before an rx strobe");
     #(0.9);
     core_rst_n = 0;
     #(200.0);
-    core_release_before_rx(3);
+    core_release_before_rx(HOLD_OFF + 1);
     core_cycles(40);
+    expect_first_rx(HOLD_OFF + 1);
     #(0.9);
     core_rst_n = 0;
     #(200.0);
-    core_release_before_rx(2);
+    core_release_before_rx(HOLD_OFF);
     core_cycles(40);
+    expect_first_rx(2 * HOLD_OFF);
 
     note("accesses in the first cycle after the core reset");
     #(0.9);
@@ -1320,7 +1339,7 @@ module pcc_tb;
     note($sformatf("%0d later and %0d earlier moves", model.first().moves_later, model.first().moves_earlier));
     if (model.first().moves_later == 0) fail("no later move while the echo drifted later");
     if (model.first().moves_earlier == 0) fail("no earlier move while the echo drifted earlier");
-    expect_residual(100, p0, 3.0, "tracking");
+    expect_residual(100, p0, 5.0, "tracking");
 
     note("overruns on both streams while adapting");
     expect_sticky(S_RX_OVERRUN, 0, "before the overruns");
@@ -1348,11 +1367,13 @@ module pcc_tb;
   task automatic sweep_step(int kind, int access, realtime offset);
     bit [31:0] value;
     bit taken;
+    bit conj = rnd()[0];
+    int k = rnd_range(0, TAPS - 1);
     fork
       begin
         case (access)
           0: cfg_write(A_DLL_GAIN, rnd_range(0, 63));
-          1: tap_write(rnd()[0], rnd_range(0, TAPS - 1), rnd(), taken);
+          1: tap_write(conj, k, rnd(), taken);
           default: tap_read(rnd()[0], rnd_range(0, TAPS - 1), value);
         endcase
       end
@@ -1369,6 +1390,10 @@ module pcc_tb;
     cfg_check_all();
     status_read(value);
     tap_read(0, 0, value);
+
+    // Read the written tap back, which settles whether a write cut off by
+    // presetn landed, and keeps the model's histories few.
+    if (access == 1) tap_read(conj, k, value);
     if (shadow.ctrl != 32'(C_EN) || shadow.init_delay != 4) begin
       cfg_write(A_INIT_DELAY, 4);
       cfg_write(A_CTRL, C_EN);
@@ -1475,13 +1500,15 @@ module pcc_tb;
     core_cycles(12);
     measuring = 0;
     begin
+      real factor = power_in / (power_out + 1e-9);
       real odd_factor = power_in_odd / (power_out_odd + 1e-9);
       real even_factor = (power_in - power_in_odd) / (power_out - power_out_odd + 1e-9);
-      note($sformatf("residual factor %.1f on odd outputs and %.1f on even outputs", odd_factor, even_factor));
-      // The update rule gives each direct tap regressors of one sample
-      // parity only, so the echo is cancelled on one output parity.
-      if (odd_factor < 30.0 && even_factor < 30.0)
-        fail("no output parity cancelled with the even reference samples zero");
+      note($sformatf("residual factor %.1f over all outputs, %.1f on odd and %.1f on even outputs",
+                     factor, odd_factor, even_factor));
+      if (factor < 30.0)
+        fail($sformatf("even reference samples zero: residual power falls by %.1f, not 30", factor));
+      if (odd_factor < 30.0 || even_factor < 30.0)
+        fail("even reference samples zero: echo not cancelled on both output parities");
     end
 
     note("modulator image under Doppler, CONJ_TX = 1");

@@ -22,7 +22,38 @@ The design is not signed off. It is at the trial netlist stage: specification,
 reference model, RTL, testbench, constraints and the flow through placement.
 Clock trees, routing, GDS and the full sign-off run are the next work.
 
-FIGURES_TABLE
+The figures below come from the run recorded in `runs/02-booth-mapping.rst`,
+made on the tree of the commit that adds it, and from the bench run of the same
+tree (`signoff run signoff/pcc.toml --only design,bench`). Timing is at
+ss_100C_1v60 with ideal clocks, 5% OCV and the clock uncertainties.
+
+| Target | Specification | Measured | State |
+|---|---|---|---|
+| core_clk | 80 MHz (12.5 ns) | placed WNS -4.69 ns, TNS -1089 ns | open: single-cycle multipliers |
+| pclk | 50 MHz (20 ns) | placed WNS +0.43 ns | met at placement |
+| Placed WNS goal for the trial netlist | -0.63 ns or better | -4.69 ns | open |
+| Cells | about 36,000 | 41,850 after synthesis | open, 16% over |
+| Utilization (own figure, cells over core outside macros and keep-outs) | 45% routed | 44.2% placed | on track |
+| Outline | 3:1 | core 3215.4 x 1074.4 um | fixed at RTL freeze |
+| Sample interval | 16 cycles | 16.00 (`workload`) | met |
+| Taps per branch | 24 to 40 | 32 | met |
+| Latency, received to cancelled | at most 20 cycles | 9 | met |
+| Bench | every run passes | 8 of 11 runs pass | open: 3 listed in `tb/pending` |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | not run | open until the bench passes |
+| Clock tree, routing, GDS, full sign-off | SIGNOFF PASS | not run | open |
+| Early sign-off check on the placed database | PARTIAL with no failure | PARTIAL, lock, constrained, exceptions, sdc and taps pass | met |
+
+What is closed: the specification, interface and review table; the bit-exact
+reference model and the eleven-run bench; the RTL at full size with all eight
+macros; the constraints for both modes; the technology set-up; the flow through
+detailed placement with its floorplan and scan checks.
+
+What is open: pipelining the multipliers so that placed timing meets the goal;
+the cell count against the planned size (T stays at 32 for now); the NCO rule
+for reference samples before the first received strobe after a core reset,
+behind the three failing bench runs; mutants and coverage; scan chain
+stitching, clock trees, routing and the full sign-off. The rows in
+`signoff/pending` and `tb/pending` list each miss.
 
 Documents
 ---------
