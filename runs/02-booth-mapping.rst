@@ -1,9 +1,13 @@
 Placement with Booth multipliers and adder cells
 ================================================
 
-Run on the tree of the commit that adds this record, with `make place`, four
-threads, slow corner ss_100C_1v60 with the flow constraints, 5% OCV and the
-clock uncertainties.
+Run with `make place`, four threads, slow corner ss_100C_1v60 with the flow
+constraints, 5% OCV and the clock uncertainties. The RTL was that of commit
+b56a9f7 plus a change in the sequencer's NCO step register (one flip-flop and a
+32-bit multiplexer) that was reverted before the commit. The same flow on the
+committed tree, in a clean-checkout CI run, reached global placement with
+core_clk WNS -6.969 ns and TNS -1715.9 ns (against -6.510 and -1563.9 here), so
+the figures below are close to, not equal to, the committed tree's.
 
 What the tools said
 -------------------

@@ -22,9 +22,11 @@ The design is not signed off. It is at the trial netlist stage: specification,
 reference model, RTL, testbench, constraints and the flow through placement.
 Clock trees, routing, GDS and the full sign-off run are the next work.
 
-The figures below come from the run recorded in `runs/02-booth-mapping.rst`,
-made on the tree of the commit that adds it, and from the bench run of the same
-tree (`signoff run signoff/pcc.toml --only design,bench`). Timing is at
+The figures below come from the run recorded in `runs/02-booth-mapping.rst`
+(RTL of commit b56a9f7 with one sequencer register changed and reverted before
+that commit; the committed tree reached global placement with WNS -6.97 ns in a
+clean-checkout CI run) and from the CI bench run of commit b56a9f7's
+successor, which holds the same RTL and bench. Timing is at
 ss_100C_1v60 with ideal clocks, 5% OCV and the clock uncertainties.
 
 | Target | Specification | Measured | State |
