@@ -110,6 +110,7 @@ Access                                         Path                      Latency
 =============================================  ========================  ===========
 read of ID or of a configuration register      APB domain                1
 write of a configuration register              handshake into the core   at most 10
+write while the core copies after its reset    two handshakes            at most 20
 write while the core is in reset               APB domain only           1
 STATUS, DELAY, COMMAND                         handshake into the core   at most 10
 tap read or write                              core, bank port 0         at most 32
@@ -121,7 +122,9 @@ DLL_THRESHOLD and DLL_DWELL. They are held in the ``pclk`` domain, and the core
 keeps a copy. A write to one of them waits until the core has taken the whole
 configuration by a four-phase handshake, so when ``pready`` rises the core has
 the new value. While the core is in reset the write is taken in the ``pclk``
-domain alone, and the core takes the whole configuration when it leaves reset.
+domain alone, and the core takes the whole configuration when it leaves reset. A
+write that comes while that copy is under way waits for it, and then takes a
+handshake of its own.
 
 The core uses its copy from the next accepted received strobe. A write that
 completes while no received strobe falls between its setup phase and ``pready``
@@ -162,7 +165,9 @@ reset arrives ends with an error unless it completed first.
 
 When the reset ends, the core takes the whole configuration from the APB
 registers within the 16 cycles in which it accepts no strobe, provided that the
-APB side is out of reset. If EN is set, the canceller starts at the first
+APB side is out of reset. The NCO step of this copy is in use from the first
+edge that accepts a strobe, so reference strobes ahead of the first received
+strobe step the write accumulator by it. If EN is set, the canceller starts at the first
 accepted strobe with D = INIT_DELAY, so it passes the received stream for
 INIT_DELAY + 33 samples and then adapts again.
 

@@ -234,8 +234,11 @@ D * F, the phase of sample r(j), and it advances by F for every sample read.
 With F constant since the core reset, the phase of sample i is i * F (mod 2^32)
 whatever the pointer moves, restarts and gaps, so a restored read pointer
 always carries its matching phase. F is the value taken at the latest accepted
-received strobe. Change F while EN is clear if this relation is to hold across
-the change.
+received strobe, or, before the first one after a core reset, the value that
+the core's copy holds at the first edge that accepts a strobe. Reference strobes accepted
+between the end of a core reset and the first received strobe therefore step P_w
+by the configured ``NCO_FREQ``. Change F while EN is clear if the relation above
+is to hold across the change.
 
 Delay-lock loop
 ---------------

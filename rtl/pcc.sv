@@ -72,6 +72,7 @@ module pcc
   logic        ref_overrun;
   logic [11:0] ref_sample_i;
   logic [11:0] ref_sample_q;
+  logic        strobes_open;
 
   // Sequencer
   logic        slot_conj_tx;
@@ -274,7 +275,8 @@ module pcc
     .ref_accept(ref_accept),
     .ref_overrun(ref_overrun),
     .ref_sample_i(ref_sample_i),
-    .ref_sample_q(ref_sample_q)
+    .ref_sample_q(ref_sample_q),
+    .strobes_open(strobes_open)
   );
 
   pcc_sequencer u_sequencer (
@@ -283,6 +285,7 @@ module pcc
     .rx_accept(rx_accept),
     .rx_overrun(rx_overrun),
     .ref_accept(ref_accept),
+    .strobes_open(strobes_open),
     .write_pointer(write_pointer),
     .cfg_en(cfg_en),
     .cfg_adapt(cfg_adapt),

@@ -7,6 +7,7 @@ module pcc_sequencer
 
   // Strobes
   input  logic        rx_accept,
+  input  logic        strobes_open,
   input  logic        rx_overrun,
   input  logic        ref_accept,
   input  logic [10:0] write_pointer,
@@ -112,6 +113,7 @@ module pcc_sequencer
   localparam logic [11:0] WINDOW_FILL = 12'(WINDOW);
 
   logic        slot_en;
+  logic [31:0] held_nco_freq;
   logic        parity_next;
   logic        conj_next;
   logic [1:0]  pending_valid;
@@ -207,6 +209,18 @@ module pcc_sequencer
   assign pass_done = read_active & (read_word == 4'd15);
   assign adapt_now = cfg_en & cfg_adapt & previous_valid & valid_base & (suppress == 2'd0);
 
+  // Follow the configured F until strobes are accepted after a core reset, then take it
+  // at each received strobe
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_nco_freq <= 32'd0;
+    end else if (rx_accept || !strobes_open) begin
+      held_nco_freq <= cfg_nco_freq;
+    end
+  end
+
+  assign slot_nco_freq = held_nco_freq;
+
   // Take the slot configuration
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -214,7 +228,6 @@ module pcc_sequencer
       slot_conj_tx <= 1'b0;
       slot_dll_en <= 1'b0;
       slot_step_shift <= 5'd12;
-      slot_nco_freq <= 32'd0;
       slot_dll_gain <= 6'd16;
       slot_dll_threshold <= 31'h0001_0000;
       slot_dll_dwell <= 16'd64;
@@ -223,7 +236,6 @@ module pcc_sequencer
       slot_conj_tx <= cfg_conj_tx;
       slot_dll_en <= cfg_dll_en;
       slot_step_shift <= cfg_step_shift;
-      slot_nco_freq <= cfg_nco_freq;
       slot_dll_gain <= cfg_dll_gain;
       slot_dll_threshold <= cfg_dll_threshold;
       slot_dll_dwell <= cfg_dll_dwell;

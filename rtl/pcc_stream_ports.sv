@@ -17,7 +17,8 @@ module pcc_stream_ports (
   output logic        ref_accept,
   output logic        ref_overrun,
   output logic [11:0] ref_sample_i,
-  output logic [11:0] ref_sample_q
+  output logic [11:0] ref_sample_q,
+  output logic        strobes_open
 );
 
   logic       rx_valid_q;
@@ -39,6 +40,7 @@ module pcc_stream_ports (
   end
 
   assign ready = (settle == 4'd14);
+  assign strobes_open = ready;
 
   // Register the strobes
   always_ff @(posedge clk or negedge rst_n) begin
