@@ -35,7 +35,7 @@ setup:
 	  -- $(OPENROAD) flow/tech.tcl
 
 synth: setup
-	$(STAGE) synth $(DESIGN)/1_synth.v $(STAMPS)/setup flow/synth.tcl flow/adder_map.v flow/settings.tcl \
+	$(STAGE) synth $(DESIGN)/1_synth.v $(STAMPS)/setup flow/synth.tcl flow/settings.tcl \
 	  $(DESIGN_JSON) $(RTL) -- yosys -c flow/synth.tcl
 
 floorplan: synth

@@ -446,8 +446,12 @@ lowered within 24 to 32 only if the count is above 36,000 and a lower T comes
 nearer. Otherwise T stays at 32 and this table is corrected. Nothing is added to
 reach a size.
 
-The first synthesis with Booth multipliers and the kit's adder cells counts
-41,850 cells, 16% above the planned size, with the multipliers and windows
-taking most of the difference. Lowering T to 24 would remove about 2,000 cells of
-window and multiplexers and shorten the echo span by a quarter. That decision is
-still open: T stays at 32 until the multipliers are pipelined and counted again.
+The first synthesis with Booth multipliers and the kit's adder cells counted
+41,850 cells. Mapped for speed with prefix adders and no adder cells (run record
+'Placement with prefix adders and an ABC script without rewriting'), the design
+counts 45,115 cells and 0.471 mm2 at T = 32, 25% above 36,000, with the
+multipliers and the two windows taking most of the difference. Lowering T to 24
+would remove about 2,000 cells of window and multiplexers and so comes nearer,
+which by the rule above calls for T = 24. That change reaches the sequencer,
+filter, delay-lock loop, windows, tap access, model and bench, and has not been
+made yet, so T stays at 32 and the size is open.

@@ -17,10 +17,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
-# Repair the worst setup paths at the slow corner, then legalize the new cells.
-# The effort is capped: a full TNS repair of 160,000 cells ran past 20 minutes
-# without finishing its first pass.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 20
+# Repair every failing setup path at the slow corner, then legalize the new cells
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 500
 detailed_placement
 optimize_mirroring
 check_placement -verbose

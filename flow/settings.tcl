@@ -26,7 +26,7 @@ set report_corner slow
 set flow_sdc $repo_dir/constraints/pcc_flow.sdc
 
 # Run-time
-set thread_count 4
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Floorplan
 set target_utilization 0.45
@@ -46,4 +46,16 @@ set pin_layer_vertical met2
 # Placement
 set place_density 0.60
 set timing_driven_overflow {50}
-set setup_margin 0.0
+# Repair to a margin that the clock tree and routing are expected to take back
+set setup_margin 0.1
+
+# Clock tree and repair after it
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set hold_margin 0.05
+
+# Routing and fill
+set diode_cell sky130_fd_sc_hd__diode_2
+set filler_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+                 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}

@@ -40,11 +40,9 @@ opt -fast -full
 memory_map
 opt -full
 
-# Map full and half adders to cells of drive 2, the other adders to prefix trees
-extract_fa
-opt_expr
-opt_clean
-techmap -map [file dirname [info script]]/adder_map.v
+# Map adders to prefix trees. Full-adder cells are left out: ABC can't see through
+# them, so it took the adder trees behind them for short paths and mapped the
+# final adders as ripple chains.
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
 opt -fast
 synth -flatten -top $top -noabc -run fine:check
@@ -58,8 +56,10 @@ yosys rename -wire t:*DFF*
 dfflibmap -liberty $slow_lib {*}$dont_use_args
 opt
 
-# Map logic for delay at the slow corner against the core period
-abc -D 12500 -liberty $slow_lib {*}$dont_use_args
+# Map logic for delay at the slow corner against the core period. The script leaves
+# out the area rewriting of the default one (dc2), which turned prefix adders into
+# ripple chains.
+abc -script "+strash;&get,-n;&dch,-f;&nf,-D,12500;&put" -liberty $slow_lib {*}$dont_use_args
 setundef -zero
 splitnets
 opt_clean -purge

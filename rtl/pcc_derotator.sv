@@ -62,7 +62,33 @@ module pcc_derotator (
     cos_value   <= (quadrant[1] ^ quadrant[0]) ? -$signed({1'b0, cos_magnitude}) : $signed({1'b0, cos_magnitude});
   end
 
-  // Stage 2: the four real products, 25 bits hold 2048 times 8191
+  // Stage 2: partial products, each against the upper seven or lower seven bits of
+  // sine or cosine, so that one multiplier stays inside a cycle
+  logic               valid_partial;
+  logic               conj_partial;
+  logic signed [18:0] upper_ic;
+  logic signed [18:0] upper_qs;
+  logic signed [18:0] upper_is;
+  logic signed [18:0] upper_qc;
+  logic signed [19:0] lower_ic;
+  logic signed [19:0] lower_qs;
+  logic signed [19:0] lower_is;
+  logic signed [19:0] lower_qc;
+
+  always_ff @(posedge clk) begin
+    valid_partial <= valid_table;
+    conj_partial  <= conj_table;
+    upper_ic      <= x_i_table * $signed(cos_value[13:7]);
+    upper_qs      <= x_q_table * $signed(sin_value[13:7]);
+    upper_is      <= x_i_table * $signed(sin_value[13:7]);
+    upper_qc      <= x_q_table * $signed(cos_value[13:7]);
+    lower_ic      <= x_i_table * $signed({1'b0, cos_value[6:0]});
+    lower_qs      <= x_q_table * $signed({1'b0, sin_value[6:0]});
+    lower_is      <= x_i_table * $signed({1'b0, sin_value[6:0]});
+    lower_qc      <= x_q_table * $signed({1'b0, cos_value[6:0]});
+  end
+
+  // Stage 3: the four real products, 25 bits hold 2048 times 8191
   logic               valid_product;
   logic               conj_product;
   logic signed [24:0] product_ic;
@@ -71,15 +97,15 @@ module pcc_derotator (
   logic signed [24:0] product_qc;
 
   always_ff @(posedge clk) begin
-    valid_product <= valid_table;
-    conj_product  <= conj_table;
-    product_ic    <= 25'(x_i_table * cos_value);
-    product_qs    <= 25'(x_q_table * sin_value);
-    product_is    <= 25'(x_i_table * sin_value);
-    product_qc    <= 25'(x_q_table * cos_value);
+    valid_product <= valid_partial;
+    conj_product  <= conj_partial;
+    product_ic    <= 25'((25'(upper_ic) <<< 7) + 25'(lower_ic));
+    product_qs    <= 25'((25'(upper_qs) <<< 7) + 25'(lower_qs));
+    product_is    <= 25'((25'(upper_is) <<< 7) + 25'(lower_is));
+    product_qc    <= 25'((25'(upper_qc) <<< 7) + 25'(lower_qc));
   end
 
-  // Stage 3: sums, rounded to 13 bits
+  // Stage 4: sums, rounded to 13 bits
   logic signed [12:0] rounded_ui;
   logic signed [12:0] rounded_uq;
   logic signed [12:0] rounded_vi;

@@ -44,8 +44,10 @@ module pcc_dll (
   logic               square_first;
   logic               square_late_even;
   logic               square_late_odd;
-  logic [32:0]        energy_even;
-  logic [32:0]        energy_odd;
+  logic [30:0]        energy_even_i;
+  logic [30:0]        energy_even_q;
+  logic [30:0]        energy_odd_i;
+  logic [30:0]        energy_odd_q;
   logic               term_valid;
   logic               term_first;
   logic signed [34:0] term;
@@ -71,33 +73,30 @@ module pcc_dll (
   logic               below;
   logic               fire;
 
-  // Sum the squares of both halves of a tap word. Each square folds the sign
-  // into a 15-bit magnitude m, with x^2 = (m + s)^2 = m^2 + 2*s*m + s, and
-  // forms m^2 from its diagonal and doubled cross products only.
-  function automatic logic [32:0] tap_energy(input logic [31:0] tap);
+  // Square one half of a tap word. The square folds the sign into a 15-bit
+  // magnitude m, with x^2 = (m + s)^2 = m^2 + 2*s*m + s, and forms m^2 from its
+  // diagonal and doubled cross products only.
+  function automatic logic [30:0] half_energy(input logic [15:0] half);
     logic        sign;
     logic [14:0] magnitude;
     logic [14:0] upper;
-    logic [32:0] diagonal;
-    logic [32:0] pairs;
-    logic [32:0] sum;
-    sum = 33'd0;
-    for (int half = 0; half < 2; half++) begin
-      sign = tap[16 * half + 15];
-      magnitude = tap[16 * half +: 15] ^ {15{sign}};
-      diagonal = 33'd0;
-      for (int b = 0; b < 15; b++) begin
-        diagonal[2 * b] = magnitude[b];
-      end
-      sum = sum + diagonal;
-      for (int b = 0; b < 14; b++) begin
-        upper = magnitude & ~((15'd2 << b) - 15'd1);
-        pairs = 33'(upper) << (b + 1);
-        sum = sum + (magnitude[b] ? pairs : 33'd0);
-      end
-      sum = sum + (sign ? 33'(magnitude) << 1 : 33'd0);
-      sum = sum + 33'(sign);
+    logic [30:0] diagonal;
+    logic [30:0] pairs;
+    logic [30:0] sum;
+    sign = half[15];
+    magnitude = half[14:0] ^ {15{sign}};
+    diagonal = 31'd0;
+    for (int b = 0; b < 15; b++) begin
+      diagonal[2 * b] = magnitude[b];
     end
+    sum = diagonal;
+    for (int b = 0; b < 14; b++) begin
+      upper = magnitude & ~((15'd2 << b) - 15'd1);
+      pairs = 31'(upper) << (b + 1);
+      sum = sum + (magnitude[b] ? pairs : 31'd0);
+    end
+    sum = sum + (sign ? 31'(magnitude) << 1 : 31'd0);
+    sum = sum + 31'(sign);
     return sum;
   endfunction
 
@@ -144,20 +143,24 @@ module pcc_dll (
 
   // Square the taps and sum each pair, zero for a tap that reads as zero
   always_ff @(posedge energy_clk) begin
-    energy_even <= direct_stale_even ? 33'd0 : tap_energy(direct_even);
-    energy_odd <= direct_stale_odd ? 33'd0 : tap_energy(direct_odd);
+    energy_even_i <= direct_stale_even ? 31'd0 : half_energy(direct_even[31:16]);
+    energy_even_q <= direct_stale_even ? 31'd0 : half_energy(direct_even[15:0]);
+    energy_odd_i <= direct_stale_odd ? 31'd0 : half_energy(direct_odd[31:16]);
+    energy_odd_q <= direct_stale_odd ? 31'd0 : half_energy(direct_odd[15:0]);
     square_first <= capture_first;
     square_late_even <= capture_late_even;
     square_late_odd <= capture_late_odd;
   end
 
   // Sign each energy by its half of the taps. A negated energy is its
-  // complement plus one, so both negations share the one adder.
+  // complement plus one, so all negations share the one adder.
   always_ff @(posedge energy_clk) begin
-    term <= (square_late_even ? 35'(energy_even) : ~35'(energy_even))
-          + (square_late_odd ? 35'(energy_odd) : ~35'(energy_odd))
-          + 35'(!square_late_even)
-          + 35'(!square_late_odd);
+    term <= (square_late_even ? 35'(energy_even_i) : ~35'(energy_even_i))
+          + (square_late_even ? 35'(energy_even_q) : ~35'(energy_even_q))
+          + (square_late_odd ? 35'(energy_odd_i) : ~35'(energy_odd_i))
+          + (square_late_odd ? 35'(energy_odd_q) : ~35'(energy_odd_q))
+          + (square_late_even ? 35'd0 : 35'd2)
+          + (square_late_odd ? 35'd0 : 35'd2);
     term_first <= square_first;
   end
 
