@@ -64,7 +64,7 @@ SIGNOFF := signoff run -j 4 signoff/pcc.toml
 # Make stops on a failed verdict, which exits 1 (2 for an unreadable configuration).
 # PARTIAL, the best verdict of a partial or early run, exits 0.
 ci:
-	$(SIGNOFF) --only lock,design,bench --out $(BUILD_DIR)/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci
 	$(MAKE) ci-flow
 	$(SIGNOFF) --early $(DESIGN)/4_1_global.odb --out $(BUILD_DIR)/signoff/early
 

@@ -342,6 +342,9 @@ module pcc_tb;
     clear_echo();
   end
 
+  // Tasks that count edges wait on core_edge, which follows the cycle count
+  event core_edge;
+
   always @(posedge core_clk) begin
     int xi, xq, di, dq;
     longint pos;
@@ -356,7 +359,7 @@ module pcc_tb;
       end else if (core_ready && model.output_due(cycle)) begin
         string expected;
         if (out_valid !== 1'b1) begin
-          fail($sformatf("out_valid low at cycle %0d, 9 cycles after an accepted rx strobe", cycle));
+          fail($sformatf("out_valid low at cycle %0d, %0d cycles after an accepted rx strobe", cycle, LATENCY));
           model.skip_output();
           if (rx_cycles.size() > 0) void'(rx_cycles.pop_front());
         end else begin
@@ -439,6 +442,7 @@ module pcc_tb;
       rx_i <= 12'h3C3;
       rx_q <= 12'hC3C;
     end
+    -> core_edge;
   end
 
   function automatic void note_output();
@@ -523,6 +527,12 @@ module pcc_tb;
     return CORE_EITHER;
   endfunction
 
+  // The core copies the configuration within the hold-off after its reset,
+  // and a write that meets that copy takes two handshakes
+  function automatic bit copy_after_reset(realtime t0);
+    return core_seen_low && core_rise_time > core_fall_time && t0 < core_rise_time + HOLD_OFF * core_period;
+  endfunction
+
   // ------------------------------------------------------------------
   // APB master
 
@@ -605,6 +615,7 @@ module pcc_tb;
     end
     state = core_state(last_rt0, last_rt1);
     if (state == CORE_IN) check_latency($sformatf("write %s in core reset", hex3(addr)), 1);
+    else if (copy_after_reset(last_rt0)) check_latency($sformatf("write %s beside the copy after a core reset", hex3(addr)), 20);
     else check_latency($sformatf("write %s", hex3(addr)), 10);
     if (last_err == valid) begin
       if (state == CORE_EITHER && last_err)
@@ -795,7 +806,7 @@ module pcc_tb;
   // Release the core reset so that an rx strobe meets the edge given by
   // offset (HOLD_OFF + 1 is the first edge that accepts it).
   task automatic core_release_before_rx(int offset);
-    while ((cycle + offset - slot_origin) % 16 != rx_phase) @(posedge core_clk);
+    while ((cycle + offset - slot_origin) % 16 != rx_phase) @(core_edge);
     #(core_period / 2.0);
     core_rst_n = 1;
   endtask
@@ -1298,10 +1309,15 @@ module pcc_tb;
     if (model.first().moves_later + model.first().moves_earlier == 0) fail("no delay-lock move after resuming");
   endtask
 
-  // R8: drifting delay with the loop on, and overruns on both streams
+  // R8: drifting delay with the loop on, overruns on both streams, and the
+  // integrator at its limits and at the exact threshold
   task automatic test_dll();
     real p0;
     int seen;
+    int d_start;
+    int moves;
+    longint balance;
+    bit [31:0] value;
     clear_echo();
     echo_re[14] = 0.12;
     echo_im[14] = 0.05;
@@ -1361,12 +1377,97 @@ module pcc_tb;
     wait_outputs(3);
     rx_extra = 1;
     wait_outputs(40);
+
+    note("integrator held at its upper limit by the largest threshold");
+    cfg_write_held(A_CTRL, C_EN | C_DLL);
+    wait_drained();
+    load_half_taps(1, 3000, 3000, balance);
+    cfg_write_held(A_STEP, 31);
+    cfg_write_held(A_DLL_GAIN, 0);
+    cfg_write_held(A_DLL_THRESHOLD, 32'h7FFF_FFFF);
+    cfg_write_held(A_DLL_DWELL, 2);
+    delay_read(d_start);
+    moves = model.first().moves_later + model.first().moves_earlier;
+    cfg_write_held(A_CTRL, C_EN | C_ADAPT | C_DLL);
+    wait_outputs(60);
+    expect_delay(d_start, "integrator at its upper limit");
+    if (model.first().moves_later + model.first().moves_earlier != moves)
+      fail("delay-lock move with the integrator at its upper limit");
+
+    // With a gain of 0 the integrator steps by the exact energy balance X,
+    // so a threshold of X moves in the second slot and X - 1 in the first.
+    note("moves at the exact threshold");
+    cfg_write_held(A_DLL_DWELL, 1);
+    for (int trial = 0; trial < 4; trial++) begin
+      longint threshold;
+      cfg_write_held(A_CTRL, C_EN | C_DLL);
+      wait_drained();
+      load_half_taps(trial % 2, 100, 5000, balance);
+      threshold = (balance < 0 ? -balance : balance) - trial / 2;
+      cfg_write_held(A_DLL_THRESHOLD, 32'(threshold));
+      moves = model.first().moves_later + model.first().moves_earlier;
+      cfg_write_held(A_CTRL, C_EN | C_ADAPT | C_DLL);
+      wait_outputs(6);
+      note($sformatf("energy balance %0d, threshold %0d: %0d moves", balance, threshold,
+                     model.first().moves_later + model.first().moves_earlier - moves));
+    end
+
+    note("integrator at its lower limit: earlier moves, wrapped taps read as zero");
+    cfg_write_held(A_CTRL, C_EN | C_DLL);
+    wait_drained();
+    load_half_taps(0, 3000, 3000, balance);
+    cfg_write_held(A_STEP, 14);
+    cfg_write_held(A_DLL_THRESHOLD, 32'h7FFF_FFFF);
+    cfg_write_held(A_DLL_DWELL, 2);
+    moves = model.first().moves_earlier;
+    cfg_write_held(A_CTRL, C_EN | C_ADAPT | C_DLL);
+    for (int n = 0; n < 200 && model.first().moves_earlier == moves; n++) wait_outputs(1);
+    if (model.first().moves_earlier == moves) fail("no earlier move with the integrator at its lower limit");
+
+    // Halt right after the move, so that one branch keeps its wrapped tap
+    // unwritten, and read it over APB
+    cfg_write(A_CTRL, C_EN | C_DLL);
+    wait_drained();
+    delay_read(seen);
+    note($sformatf("DELAY %0d after %0d earlier moves", seen, model.first().moves_earlier - moves));
+    tap_read(0, 0, value);
+    note($sformatf("direct tap 0 reads %08h", value));
+    tap_read(1, 0, value);
+    note($sformatf("conjugate tap 0 reads %08h", value));
+    read_all_taps();
+    cfg_write_held(A_CTRL, C_EN | C_ADAPT | C_DLL);
+
+    // Run for more than 4096 reference samples after the start, twice
+    // round the delay line
+    note("long run since the start");
+    while (model.first().w - model.first().w_start < 4200) wait_outputs(50);
+    delay_read(seen);
+  endtask
+
+  // Load one half of the direct taps with magnitudes from lo to hi and zero
+  // the other half. The energy balance comes back as late minus early.
+  task automatic load_half_taps(bit late, int lo, int hi, output longint balance);
+    bit taken;
+    balance = 0;
+    for (int k = 0; k < TAPS; k++) begin
+      int ti = 0;
+      int tq = 0;
+      if ((k >= TAPS / 2) == late) begin
+        ti = rnd()[0] ? rnd_range(lo, hi) : -rnd_range(lo, hi);
+        tq = rnd()[1] ? rnd_range(lo, hi) : -rnd_range(lo, hi);
+      end
+      balance += longint'(ti) * ti + longint'(tq) * tq;
+      tap_write(0, k, {16'(ti), 16'(tq)}, taken);
+      if (!taken) fail($sformatf("tap write %0d refused while drained", k));
+    end
+    if (!late) balance = -balance;
   endtask
 
   // Reset sweeps over a configuration write and a tap access
   task automatic sweep_step(int kind, int access, realtime offset);
     bit [31:0] value;
     bit taken;
+    int seen;
     bit conj = rnd()[0];
     int k = rnd_range(0, TAPS - 1);
     fork
@@ -1374,7 +1475,12 @@ module pcc_tb;
         case (access)
           0: cfg_write(A_DLL_GAIN, rnd_range(0, 63));
           1: tap_write(conj, k, rnd(), taken);
-          default: tap_read(rnd()[0], rnd_range(0, TAPS - 1), value);
+          2: tap_read(rnd()[0], rnd_range(0, TAPS - 1), value);
+          default: begin
+            // the second write waits for the first handshake to return to zero
+            cfg_write(A_DLL_GAIN, rnd_range(0, 63));
+            cfg_write(A_INIT_DELAY, rnd_range(5, 40));
+          end
         endcase
       end
       begin
@@ -1389,6 +1495,7 @@ module pcc_tb;
     core_cycles(40);
     cfg_check_all();
     status_read(value);
+    delay_read(seen);
     tap_read(0, 0, value);
 
     // Read the written tap back, which settles whether a write cut off by
@@ -1398,6 +1505,21 @@ module pcc_tb;
       cfg_write(A_INIT_DELAY, 4);
       cfg_write(A_CTRL, C_EN);
     end
+  endtask
+
+  // Core reset over status reads that wait behind the copy after a core reset
+  task automatic copy_sweep_step(realtime offset);
+    bit [31:0] value;
+    core_reset(200.0);
+    fork
+      repeat (6) status_read(value);
+      begin
+        #(offset);
+        core_reset(200.0);
+      end
+    join
+    core_cycles(40);
+    status_read(value);
   endtask
 
   task automatic test_resetsweep();
@@ -1422,6 +1544,13 @@ module pcc_tb;
         for (int s = 0; s < steps; s++) sweep_step(kind, access, real'(s) * core_period + 0.3);
       end
     end
+
+    note("core reset over a configuration write that waits behind another");
+    steps = int'((latency[0] + 1) * pclk_period / core_period);
+    for (int s = 0; s < 16; s++) sweep_step(0, 3, real'(steps + s) * core_period + 0.3);
+
+    note("core reset over status reads that wait behind the copy");
+    for (int s = 0; s < 26; s++) copy_sweep_step(real'(s) * core_period + 0.3);
     wait_outputs(60);
   endtask
 
@@ -1577,6 +1706,9 @@ module pcc_tb;
     expect_error(0, 12'h200, 0, "unmapped read");
     expect_error(1, 12'h400, 0, "unmapped write");
     expect_error(0, 12'hFFC, 0, "unmapped read");
+    expect_error(0, 12'h005, 0, "unaligned read");
+    expect_error(1, 12'h006, 32'h1, "unaligned write");
+    expect_error(0, 12'h103, 0, "unaligned tap read");
     cfg_check_all();
     reg_read(A_COMMAND, value);
     if (last_err) fail("COMMAND read answered with an error");
