@@ -2,7 +2,8 @@
 
 BUILD_DIR ?= build
 DESIGN_JSON ?= design.json
-export BUILD_DIR DESIGN_JSON
+THREADS ?= 4
+export BUILD_DIR DESIGN_JSON THREADS
 # Yosys's ABC can hang with a long TMPDIR
 export TMPDIR := /tmp
 export YOSYS_MAX_THREADS := 4
@@ -25,8 +26,8 @@ RTL = $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1]))
 COMMON := flow/settings.tcl flow/load.tcl flow/reports.tcl scripts/utilization.tcl
 CONSTRAINTS := constraints/pcc_common.tcl constraints/pcc_flow.sdc
 
-.PHONY: setup synth floorplan scan global_place place image ci ci-flow check-flow check-floorplan \
-  check-floorplan-damaged utilization
+.PHONY: setup synth floorplan scan global_place place image chains cts global_route detail_route fill eco \
+  final routed_image signoff ci ci-flow check-flow check-floorplan check-floorplan-damaged utilization
 
 # Flow stages
 
@@ -57,6 +58,43 @@ place: global_place
 image: place
 	ODB=$(DESIGN)/4_place.odb PNG=$(DESIGN)/reports/4_place/placement.png $(OPENROAD) flow/image.tcl
 
+chains: place
+	$(STAGE) chains $(DESIGN)/5_chains.odb $(STAMPS)/place flow/chains.tcl $(COMMON) $(CONSTRAINTS) \
+	  -- $(OPENROAD) flow/chains.tcl
+
+cts: chains
+	$(STAGE) cts $(DESIGN)/6_cts.odb $(STAMPS)/chains flow/cts.tcl $(COMMON) $(CONSTRAINTS) \
+	  -- $(OPENROAD) flow/cts.tcl
+
+global_route: cts
+	$(STAGE) global_route $(DESIGN)/7_global_route.odb $(STAMPS)/cts flow/global_route.tcl $(COMMON) $(CONSTRAINTS) \
+	  -- $(OPENROAD) flow/global_route.tcl
+
+detail_route: global_route
+	$(STAGE) detail_route $(DESIGN)/8_route.odb $(STAMPS)/global_route flow/detail_route.tcl $(COMMON) $(CONSTRAINTS) \
+	  -- $(OPENROAD) flow/detail_route.tcl
+
+fill: detail_route
+	$(STAGE) fill $(DESIGN)/9_fill.odb $(STAMPS)/detail_route flow/fill.tcl $(COMMON) $(CONSTRAINTS) \
+	  -- $(OPENROAD) flow/fill.tcl
+
+eco: fill
+	$(STAGE) eco $(DESIGN)/10_eco.odb $(STAMPS)/fill flow/eco.tcl $(COMMON) $(CONSTRAINTS) \
+	  -- $(OPENROAD) flow/eco.tcl
+
+final: eco
+	$(STAGE) final $(DESIGN)/final.gds $(STAMPS)/eco flow/final.tcl flow/stream.py $(COMMON) \
+	  -- $(OPENROAD) flow/final.tcl
+
+routed_image: final
+	$${PYTHON_EXE:-python3} flow/layout_image.py --gds $(DESIGN)/final.gds \
+	  --layers $(KIT)/libs.tech/klayout/tech/sky130A.lyp --out $(DESIGN)/reports/final/layout.png
+
+# Sign-off
+
+signoff: final
+	signoff run -j $(THREADS) signoff/pcc.toml --out $(BUILD_DIR)/signoff/full
+
 # Continuous integration
 
 SIGNOFF := signoff run -j 4 signoff/pcc.toml
@@ -70,7 +108,7 @@ ci:
 
 # Checks on the globally placed design
 
-ci-flow: check-flow check-floorplan check-floorplan-damaged
+ci-flow: check-flow check-floorplan check-floorplan-damaged check-reset-sim check-reset-sim-damaged
 
 check-flow: global_place
 	for sdc in constraints/pcc_flow.sdc constraints/pcc_func.sdc constraints/pcc_shift.sdc; do \
@@ -92,3 +130,163 @@ check-floorplan-damaged: global_place
 
 utilization:
 	ODB=$(or $(ODB),$(DESIGN)/4_place.odb) $(OPENROAD) scripts/utilization.tcl
+
+# Layout analysis
+
+# The targets read the databases named below and build nothing. To use sign-off's
+# nominal extraction in place of the kit's nominal rules, set ROUTE_ODB to the
+# database that sign-off read and SPEF to its parasitics/tt_025C_1v80.spef.
+CTS_ODB ?= $(DESIGN)/6_cts.odb
+GLOBAL_ROUTE_ODB ?= $(DESIGN)/7_global_route.odb
+ROUTE_ODB ?= $(DESIGN)/8_route.odb
+FINAL_ODB ?= $(DESIGN)/final.odb
+SIGNOFF_REPORT ?= $(BUILD_DIR)/signoff/full/report.json
+MARGIN_STAGES ?= placement=4_place clock_tree=6_cts global_route=7_global_route detailed_route=8_route \
+  sign-off=$(SIGNOFF_REPORT)
+SPEF ?=
+SPECIFICATION ?= doc/specification.rst
+ANALYSIS := $(DESIGN)/analysis
+TECH_LEF := $(KIT)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+.PHONY: analysis correlation correlation-damaged layer-rc layer-rc-damaged margins margins-damaged \
+  clocks clocks-damaged
+
+analysis: correlation layer-rc margins clocks
+
+correlation:
+	mkdir -p $(ANALYSIS)/correlation
+	ODB=$(GLOBAL_ROUTE_ODB) PARASITICS=global OUT=$(ANALYSIS)/correlation/estimated.tsv \
+	  $(OPENROAD) scripts/path_delays.tcl
+	ODB=$(ROUTE_ODB) PARASITICS=extracted SPEF=$(SPEF) ENDPOINTS=$(ANALYSIS)/correlation/estimated.tsv \
+	  OUT=$(ANALYSIS)/correlation/extracted.tsv $(OPENROAD) scripts/path_delays.tcl
+	python3 scripts/correlation.py $(ANALYSIS)/correlation/estimated.tsv $(ANALYSIS)/correlation/extracted.tsv \
+	  $(ANALYSIS)/correlation
+
+# The comparison must fail on estimates made with three times the layer capacitance
+correlation-damaged:
+	mkdir -p $(ANALYSIS)/damaged
+	test -f $(ANALYSIS)/correlation/extracted.tsv || { echo "correlation-damaged: run make correlation first"; exit 1; }
+	sed -E 's/(-capacitance )([0-9.e+-]+)/\1[expr {3 * \2}]/' $(BUILD_DIR)/tech/rc.tcl > $(ANALYSIS)/damaged/rc_tripled.tcl
+	ODB=$(GLOBAL_ROUTE_ODB) PARASITICS=global RC=$(ANALYSIS)/damaged/rc_tripled.tcl \
+	  ENDPOINTS=$(ANALYSIS)/correlation/estimated.tsv OUT=$(ANALYSIS)/damaged/estimated.tsv \
+	  $(OPENROAD) scripts/path_delays.tcl
+	if python3 scripts/correlation.py $(ANALYSIS)/damaged/estimated.tsv $(ANALYSIS)/correlation/extracted.tsv \
+	  $(ANALYSIS)/damaged/correlation > $(ANALYSIS)/damaged/correlation.log 2>&1; then \
+	  echo "correlation-damaged: the comparison passed tripled capacitances"; exit 1; fi
+	grep -q "^correlation: FAIL median error" $(ANALYSIS)/damaged/correlation.log || \
+	  { cat $(ANALYSIS)/damaged/correlation.log; echo "correlation-damaged: the comparison failed for another reason"; exit 1; }
+	grep "FAIL" $(ANALYSIS)/damaged/correlation.log
+	@echo "correlation-damaged: the comparison rejects the damaged estimates, as it must"
+
+# Write flow/layer_rc.tcl, which is committed with its generator
+layer-rc:
+	ODB=$(ROUTE_ODB) SPEF=$(SPEF) OUT=$(ANALYSIS)/layer_rc $(OPENROAD) scripts/export_parasitics.tcl
+	python3 scripts/gen_layer_rc.py --def $(ANALYSIS)/layer_rc/routes.def --spef $(ANALYSIS)/layer_rc/routes.spef \
+	  --lef $(TECH_LEF) --current $(BUILD_DIR)/tech/rc.tcl --source $(ROUTE_ODB) \
+	  --out flow/layer_rc.tcl --report $(ANALYSIS)/layer_rc
+
+# The generator must stop at a resistor line it cannot read
+layer-rc-damaged:
+	mkdir -p $(ANALYSIS)/damaged
+	test -f $(ANALYSIS)/layer_rc/routes.spef || { echo "layer-rc-damaged: run make layer-rc first"; exit 1; }
+	awk '/^\*RES/ { cut = 1; print; next } cut == 1 { NF = 3; cut = 0 } { print }' \
+	  $(ANALYSIS)/layer_rc/routes.spef > $(ANALYSIS)/damaged/routes.spef
+	if python3 scripts/gen_layer_rc.py --def $(ANALYSIS)/layer_rc/routes.def --spef $(ANALYSIS)/damaged/routes.spef \
+	  --lef $(TECH_LEF) --current $(BUILD_DIR)/tech/rc.tcl --source $(ROUTE_ODB) \
+	  --out $(ANALYSIS)/damaged/layer_rc.tcl --report $(ANALYSIS)/damaged > $(ANALYSIS)/damaged/layer_rc.log 2>&1; then \
+	  echo "layer-rc-damaged: the generator read a damaged SPEF"; exit 1; fi
+	grep -q "^gen_layer_rc: FAIL .*unparsed resistor" $(ANALYSIS)/damaged/layer_rc.log || \
+	  { cat $(ANALYSIS)/damaged/layer_rc.log; echo "layer-rc-damaged: the generator failed for another reason"; exit 1; }
+	grep "FAIL" $(ANALYSIS)/damaged/layer_rc.log
+	@echo "layer-rc-damaged: the generator rejects the damaged SPEF, as it must"
+
+margins:
+	python3 scripts/stage_margins.py --spec $(SPECIFICATION) --reports $(DESIGN)/reports \
+	  $(foreach stage,$(MARGIN_STAGES),--stage $(stage)) --out $(ANALYSIS)/margins.rst
+
+# The check must fail when the clock tree stage loses 5 ns more than it did
+margins-damaged:
+	rm -rf $(ANALYSIS)/damaged/reports
+	mkdir -p $(ANALYSIS)/damaged/reports
+	cp -r $(DESIGN)/reports/. $(ANALYSIS)/damaged/reports/
+	stage=$$(echo "$(MARGIN_STAGES)" | tr ' ' '\n' | sed -n 's/^clock_tree=//p'); \
+	  awk '$$1 == "core_clk" { $$3 = sprintf("%.3f", $$3 - 5.0) } { print }' $(DESIGN)/reports/$$stage/timing.txt \
+	  > $(ANALYSIS)/damaged/reports/$$stage/timing.txt
+	if python3 scripts/stage_margins.py --spec $(SPECIFICATION) --reports $(ANALYSIS)/damaged/reports \
+	  $(foreach stage,$(MARGIN_STAGES),--stage $(stage)) --out $(ANALYSIS)/damaged/margins.rst \
+	  > $(ANALYSIS)/damaged/margins.log 2>&1; then \
+	  echo "margins-damaged: the check passed a 5 ns loss"; exit 1; fi
+	grep -q "^stage_margins: FAIL placement: WNS falls" $(ANALYSIS)/damaged/margins.log || \
+	  { cat $(ANALYSIS)/damaged/margins.log; echo "margins-damaged: the check failed for another reason"; exit 1; }
+	grep "FAIL" $(ANALYSIS)/damaged/margins.log
+	@echo "margins-damaged: the check rejects the damaged stage report, as it must"
+
+clocks:
+	ODB=$(CTS_ODB) OUT=$(ANALYSIS)/clocks/cts $(OPENROAD) scripts/clock_report.tcl
+	ODB=$(FINAL_ODB) OUT=$(ANALYSIS)/clocks/final $(OPENROAD) scripts/clock_report.tcl
+
+# The check must fail on a tree whose busiest clock buffer is cut to the weakest drive
+clocks-damaged:
+	ODB=$(CTS_ODB) OUT=$(ANALYSIS)/damaged/weak_clock.odb $(OPENROAD) scripts/damage_clock_tree.tcl
+	if ODB=$(ANALYSIS)/damaged/weak_clock.odb OUT=$(ANALYSIS)/damaged/clocks $(OPENROAD) scripts/clock_report.tcl \
+	  > $(ANALYSIS)/damaged/clocks.log 2>&1; then \
+	  echo "clocks-damaged: the check passed a weakened clock buffer"; exit 1; fi
+	grep -q "^clock_report: FAIL .* clock-tree pin slews over" $(ANALYSIS)/damaged/clocks.log && \
+	  grep -qF "$$(head -1 $(ANALYSIS)/damaged/weak_clock.odb.pins)" $(ANALYSIS)/damaged/clocks/clock_report.txt || \
+	  { tail -20 $(ANALYSIS)/damaged/clocks.log; echo "clocks-damaged: the check failed for another reason"; exit 1; }
+	grep "FAIL" $(ANALYSIS)/damaged/clocks.log
+	@echo "clocks-damaged: the check rejects the weakened clock tree, as it must"
+
+# Gate-level simulation
+
+# The targets read the netlists named below and build nothing. The scan checks
+# need a netlist with stitched chains, so they read the final one by default and
+# compare its chains with the report of the stitching stage.
+SYNTH_NETLIST ?= $(DESIGN)/1_synth.v
+SCAN_NETLIST ?= $(DESIGN)/final.v
+SCAN_REPORT ?= $(DESIGN)/reports/5_chains/chains.txt
+GATES := $(DESIGN)/gates
+
+.PHONY: check-gates check-reset-sim check-reset-sim-damaged check-scan-shift check-scan-shift-damaged
+
+check-gates: check-reset-sim check-reset-sim-damaged check-scan-shift check-scan-shift-damaged
+
+check-reset-sim:
+	python3 scripts/gate_reset_sim.py $(SYNTH_NETLIST) --work $(GATES)/reset_sim
+
+# The check must fail when the flop behind pready loses its reset pin
+check-reset-sim-damaged:
+	mkdir -p $(GATES)/damaged
+	python3 scripts/damage_netlist.py $(SYNTH_NETLIST) $(GATES)/damaged/open_reset.v --damage open-reset --port pready
+	if python3 scripts/gate_reset_sim.py $(GATES)/damaged/open_reset.v --work $(GATES)/damaged/open_reset \
+	  > $(GATES)/damaged/open_reset.log 2>&1; then \
+	  echo "check-reset-sim-damaged: the check passed a flop without reset"; exit 1; fi
+	grep -q "^FAIL pready is X or Z" $(GATES)/damaged/open_reset.log || \
+	  { tail -20 $(GATES)/damaged/open_reset.log; echo "check-reset-sim-damaged: the check failed for another reason"; exit 1; }
+	grep "^FAIL" $(GATES)/damaged/open_reset.log
+	@echo "check-reset-sim-damaged: the check rejects the open reset pin, as it must"
+
+check-scan-shift:
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) --work $(GATES)/scan_shift $(if $(SCAN_REPORT),--report $(SCAN_REPORT))
+
+# The check must fail on a chain cut in the middle and on two flops of different clocks swapped
+check-scan-shift-damaged:
+	mkdir -p $(GATES)/damaged
+	python3 scripts/damage_netlist.py $(SCAN_NETLIST) $(GATES)/damaged/broken_chain.v --damage break-chain \
+	  --work $(GATES)/damaged/trace
+	if python3 scripts/scan_shift.py $(GATES)/damaged/broken_chain.v --work $(GATES)/damaged/broken_chain \
+	  > $(GATES)/damaged/broken_chain.log 2>&1; then \
+	  echo "check-scan-shift-damaged: the check passed a broken chain"; exit 1; fi
+	grep -q "^FAIL chain 0 is broken" $(GATES)/damaged/broken_chain.log || \
+	  { tail -20 $(GATES)/damaged/broken_chain.log; echo "check-scan-shift-damaged: the broken chain failed for another reason"; exit 1; }
+	grep "^FAIL" $(GATES)/damaged/broken_chain.log
+	python3 scripts/damage_netlist.py $(SCAN_NETLIST) $(GATES)/damaged/swapped_flops.v --damage swap-flops \
+	  --work $(GATES)/damaged/trace
+	if python3 scripts/scan_shift.py $(GATES)/damaged/swapped_flops.v --work $(GATES)/damaged/swapped_flops \
+	  > $(GATES)/damaged/swapped_flops.log 2>&1; then \
+	  echo "check-scan-shift-damaged: the check passed two swapped flops"; exit 1; fi
+	grep -q "^FAIL chain 0: .* bits differ" $(GATES)/damaged/swapped_flops.log && \
+	  grep -q "^FAIL chain 0 flop .* is clocked by pclk" $(GATES)/damaged/swapped_flops.log || \
+	  { tail -20 $(GATES)/damaged/swapped_flops.log; echo "check-scan-shift-damaged: the swapped flops failed for another reason"; exit 1; }
+	grep "^FAIL" $(GATES)/damaged/swapped_flops.log
+	@echo "check-scan-shift-damaged: the check rejects the broken chain and the swapped flops, as it must"

@@ -10,6 +10,7 @@ set north_edge_gap 10.0
 set south_edge_gap 40.0
 set macro_channel 60.0
 set south_end_space 150.0
+set west_end_space 250.0
 set sram_top_grid 6.9
 set sram_top_offset 0.8
 
@@ -123,10 +124,11 @@ foreach inst $delay_line {
   set x [expr {$x + $delay_width + $macro_channel}]
 }
 
-# Tap banks along the south edge, the west pair mirrored so that every port 0 faces the centre
+# Tap banks along the south edge, the west pair mirrored so that every port 0 faces the centre.
+# The west end is wider: the APB block there sends its configuration up to the middle band.
 set south_top [snapped_top [expr {$south_edge_gap + $bank_height}] up]
 set south_y [expr {$south_top - $bank_height}]
-set west_x [expr {round($south_end_space / $site_width) * $site_width}]
+set west_x [expr {round($west_end_space / $site_width) * $site_width}]
 set east_x [expr {round(($core_width - $south_end_space - 2 * $bank_width - $macro_channel) / $site_width) * $site_width}]
 place_sram [lindex $ordered_banks 0] $west_x $south_y MY
 place_sram [lindex $ordered_banks 1] [expr {$west_x + $bank_width + $macro_channel}] $south_y MY
@@ -153,6 +155,50 @@ foreach row [$block getRows] {
   }
 }
 puts "floorplan: removed $removed row pieces above the delay line"
+
+# Keep the south channel under the tap banks free of rows, so that it is all routing:
+# it carries each bank's port 0 data, from the engines at the centre to the far bank
+set pair_spans [list [list [expr {$west_x - $macro_halo}] [expr {$west_x + 2 * $bank_width + $macro_channel + $macro_halo}]] \
+                     [list [expr {$east_x - $macro_halo}] [expr {$east_x + 2 * $bank_width + $macro_channel + $macro_halo}]]]
+set south_channel_top [to_dbu [expr {$south_y - $macro_halo}]]
+set split 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $south_channel_top} continue
+  set site_dbu [[$row getSite] getWidth]
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach span $pair_spans {
+    set cut_left [to_dbu [lindex $span 0]]
+    set cut_right [to_dbu [lindex $span 1]]
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece left right
+      if {$cut_left > $left} {
+        lappend kept [list $left [expr {min($right, $cut_left)}]]
+      }
+      if {$cut_right < $right} {
+        lappend kept [list [expr {max($left, $cut_right)}] $right]
+      }
+    }
+    set pieces $kept
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece left right
+    set left [expr {int(ceil(double($left) / $site_dbu)) * $site_dbu}]
+    set sites [expr {($right - $left) / $site_dbu}]
+    if {$sites * $site_dbu < [to_dbu 14.0]} continue
+    odb::dbRow_create $block ${name}_$index $site $left $y $orient HORIZONTAL $sites $site_dbu
+    incr index
+  }
+  incr split
+}
+puts "floorplan: cleared the south channel under the tap banks in $split rows"
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $endcap_cell
 
 # Keep the placer out of the keep-outs too
@@ -162,6 +208,23 @@ foreach inst [concat $delay_line $ordered_banks] {
   odb::dbBlockage_create $block [expr {max(0, [$box xMin] - $halo)}] [expr {max(0, [$box yMin] - $halo)}] \
     [expr {min([to_dbu $core_width], [$box xMax] + $halo)}] [expr {min([to_dbu $core_height], [$box yMax] + $halo)}]
 }
+
+# Steer the placer away from the channels between macros, whose mouths overflowed in
+# global routing when it filled them. Repair and legalization may still use them.
+set channels {}
+foreach {left right} [list [lindex $ordered_banks 0] [lindex $ordered_banks 1] [lindex $ordered_banks 2] [lindex $ordered_banks 3]] {
+  lappend channels [list $left $right]
+}
+foreach left [lrange $delay_line 0 end-1] right [lrange $delay_line 1 end] {
+  lappend channels [list $left $right]
+}
+foreach pair $channels {
+  set left_box [[lindex $pair 0] getBBox]
+  set right_box [[lindex $pair 1] getBBox]
+  set blockage [odb::dbBlockage_create $block [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]
+  $blockage setSoft
+}
+puts "floorplan: soft blockages over [llength $channels] channels"
 
 # Pins: APB, clocks and scan on the west edge, the reference at the channel between
 # the second and third delay-line macros, the streams at the centre of the south edge

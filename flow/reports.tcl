@@ -87,3 +87,35 @@ proc write_stage_db {stage} {
   write_db $design_dir/$stage.odb
   puts "$stage: wrote $design_dir/$stage.odb"
 }
+
+# Worst and total negative slack for setup and hold at each corner
+proc corner_slacks {} {
+  global corners
+  set lines {}
+  foreach corner [dict keys $corners] {
+    foreach {check delay} {setup max hold min} {
+      set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -sort_by_slack]
+      set worst [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "none"}]
+      set total 0.0
+      set failing 0
+      foreach path_end $ends {
+        set slack [get_property $path_end slack]
+        if {$slack < 0} {
+          set total [expr {$total + $slack}]
+          incr failing
+        }
+      }
+      lappend lines [format "%-5s %-5s wns %8.3f ns  tns %10.3f ns  failing endpoints %d of %d" \
+        $corner $check $worst $total $failing [llength $ends]]
+    }
+  }
+  return [join $lines "\n"]
+}
+
+proc write_corner_reports {stage} {
+  global design_dir
+  set text [corner_slacks]
+  write_text_file $design_dir/reports/$stage/corners.txt $text
+  puts "$stage: [join [split $text \n] "\n$stage: "]"
+}

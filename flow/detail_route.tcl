@@ -1,0 +1,44 @@
+# Detailed routing
+
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/reports.tcl
+
+read_db $design_dir/7_global_route.odb
+set folder $design_dir/reports/8_route
+file mkdir $folder
+
+# Route with the router's iterations capped, so that a design that does not converge
+# still ends in bounded time with its violations reported
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+detailed_route -output_drc $folder/drc.rpt -droute_end_iter 15 -verbose 1
+
+# Count the remaining violations and antennas
+set markers 0
+if {[file exists $folder/drc.rpt]} {
+  foreach line [read_lines $folder/drc.rpt] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+}
+tee -quiet -file $folder/antennas.txt "check_antennas -verbose"
+set antenna_lines [lsearch -all -inline -regexp [read_lines $folder/antennas.txt] {(?i)violat}]
+write_text_file $folder/violations.txt "drc markers $markers\n[join $antenna_lines \n]"
+puts "8_route: drc markers $markers"
+puts "8_route: [join $antenna_lines "\n8_route: "]"
+
+# Write the database before extraction, which drops the router's patches
+write_stage_db 8_route
+
+# Time the routed design with extracted parasitics
+read_timing_views
+apply_flow_settings
+set ::clock_tree_built 1
+read_flow_constraints
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $design_dir/8_route.spef
+read_spef $design_dir/8_route.spef
+write_stage_reports 8_route
+write_corner_reports 8_route
+tee -quiet -file $folder/clock_skew.txt "report_clock_skew -setup -digits 3"

@@ -1,0 +1,125 @@
+# Timing ECO on the routed database
+
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/reports.tcl
+
+read_db $design_dir/9_fill.odb
+read_timing_views
+apply_flow_settings
+set ::clock_tree_built 1
+read_flow_constraints
+set block [ord::get_db_block]
+set folder $design_dir/reports/10_eco
+file mkdir $folder
+
+# Read the sign-off parasitics of each corner when they belong to this database, else extract
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "$build_dir/signoff/full/parasitics"}]
+set signoff_spef 1
+dict for {corner name} $corners {
+  set spef $spef_dir/$name.spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $design_dir/9_fill.odb]} {
+    set signoff_spef 0
+  }
+}
+if {$signoff_spef} {
+  dict for {corner name} $corners {
+    read_spef -corner $corner $spef_dir/$name.spef
+  }
+  puts "eco: parasitics from $spef_dir"
+} else {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $design_dir/10_eco_before.spef
+  read_spef $design_dir/10_eco_before.spef
+  puts "eco: no sign-off parasitics for this database, extracted with [file tail $rcx_rules]"
+}
+puts "eco: before\n[corner_slacks]"
+report_check_types -max_slew -max_capacitance -violators > $folder/electrical_before.txt
+
+# Record each net's pins and each instance's master and place
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before_nets [$net getName] [net_pins $net]
+}
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair slew, capacitance, hold and the worst setup paths
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 5 -skip_buffer_removal
+
+# Legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Unroute every net whose pins changed or whose cells moved
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    dict set moved $name 1
+  }
+}
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set pins [net_pins $net]
+  set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins}]
+  if {!$touched} {
+    foreach pin $pins {
+      if {[dict exists $moved [string range $pin 0 [string last / $pin]-1]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts "eco: [dict size $moved] new, resized or moved cells, $changed nets to route again"
+global_route -end_incremental
+
+# Route the changes and repair antennas on them
+detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -droute_end_iter 30 -verbose 1
+tee -quiet -file $folder/antennas.txt "check_antennas -verbose"
+
+# Fill again
+filler_placement [concat $decap_cells $filler_cells]
+global_connect
+check_placement -verbose
+write_stage_db 10_eco
+
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $design_dir/10_eco.spef
+read_spef $design_dir/10_eco.spef
+write_stage_reports 10_eco
+write_corner_reports 10_eco

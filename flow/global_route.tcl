@@ -1,0 +1,70 @@
+# Global routing and antenna repair
+
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/reports.tcl
+
+read_db $design_dir/6_cts.odb
+read_timing_views
+apply_flow_settings
+set ::clock_tree_built 1
+read_flow_constraints
+set block [ord::get_db_block]
+set scale [$block getDbUnitsPerMicron]
+set folder $design_dir/reports/7_global_route
+file mkdir $folder
+
+# Report the cell density in the channels between the SRAMs, which the placer may fill
+set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+  [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+set channel_lines {}
+foreach left [lrange $macros 0 end-1] {
+  foreach right $macros {
+    set a [$left getBBox]
+    set b [$right getBBox]
+    if {[$b xMin] <= [$a xMax] || [$b xMin] - [$a xMax] > 100 * $scale} continue
+    if {[$a yMax] <= [$b yMin] || [$b yMax] <= [$a yMin]} continue
+    set x1 [$a xMax]
+    set x2 [$b xMin]
+    set y1 [expr {max([$a yMin], [$b yMin])}]
+    set y2 [expr {min([$a yMax], [$b yMax])}]
+    set area 0.0
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+        set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+      }
+    }
+    lappend channel_lines [format "%-40s %-40s %6.1f x %6.1f um  cells %5.1f%%" [$left getName] [$right getName] \
+      [expr {($x2 - $x1) / double($scale)}] [expr {($y2 - $y1) / double($scale)}] \
+      [expr {100.0 * $area / (double($x2 - $x1) * ($y2 - $y1))}]]
+  }
+}
+write_text_file $folder/channels.txt [join $channel_lines \n]
+puts "global_route: channels between SRAMs\n[join $channel_lines \n]"
+
+# Leave part of each layer to the detailed router. With 0.45, 0.35, 0.1 and 0.1 on met1 to
+# met4, met1 and met2 ran at 77% and 75% of what was left and overflowed by 25,600 edges,
+# mostly in the middle band, while met4 stayed at 27%.
+set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met2 0.15
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.05
+
+# Bound the overflow iterations (about a minute each here) and go on with any overflow
+# left, so that the detailed router shows where it lands
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -congestion_iterations 15 -congestion_report_file $folder/congestion.rpt -allow_congestion -verbose
+
+# Leave antennas to be counted here and after detailed routing. Diode repair at this
+# stage (5 rounds, ratio margin 30) put in 587 jumpers and 3,731 diodes, moved 53,800
+# cells to legalize them and spent over half an hour rerouting without ending; one round
+# with a margin of 10 still put in 3,016 diodes and did not end either.
+check_placement -verbose
+global_connect
+
+tee -quiet -file $folder/antennas.txt "check_antennas -verbose"
+estimate_parasitics -global_routing
+write_stage_reports 7_global_route
+write_corner_reports 7_global_route
+tee -quiet -file $folder/clock_skew.txt "report_clock_skew -setup -digits 3"
+write_stage_db 7_global_route
