@@ -455,3 +455,77 @@ would remove about 2,000 cells of window and multiplexers and so comes nearer,
 which by the rule above calls for T = 24. That change reaches the sequencer,
 filter, delay-lock loop, windows, tap access, model and bench, and has not been
 made yet, so T stays at 32 and the size is open.
+
+Floorplan
+---------
+
+The outline is 3:1. The core is sized from the synthesized cell area, grown by
+1.35 for scan, repair and the clock trees, at 45% utilization, where utilization
+is the area of the placed standard cells, taps included and fill and decap left
+out, over the core area outside the macros and their 10 um keep-outs. The die
+equals the core, so that straps and pins end on the block edge. With the present
+netlist the core is 3229.2 um by 1077.1 um (3.478 mm2). The outline is fixed at
+RTL freeze.
+
+=====================  =====================================================
+Region                 Contents
+=====================  =====================================================
+north row              delay-line macros 0 to 3, west to east, in R0, top
+                       edge about 10 um below the die edge, 60 um apart
+middle band            complex MACs above the tap banks, windows, NCO,
+                       derotator and delay-lock loop above the centre
+south row              tap banks direct even, direct odd (both MY), conjugate
+                       odd, conjugate even (both R0), bottom edge 44.9 um
+                       above the die edge, 60 um apart within a pair
+west end               250 um wide, APB registers and crossings
+centre of south row    790 um wide, error unit, LMS engines, stream pins
+=====================  =====================================================
+
+The channel between the tap banks and the south die edge carries each bank's
+port 0 data from the engines at the centre to the far bank. It holds no rows, so
+it is routing only. The channels between macros keep their rows, but carry soft
+placement blockages, so that only repair and legalization put cells there. A
+macro's top edge stands 0.8 um above a multiple of 6.9 um.
+
+``core_clk``, ``pclk``, the resets, the APB and the scan ports are on the west
+edge, ``ref_*`` at the channel between delay-line macros 1 and 2 on the north
+edge, and ``rx_*`` and ``out_*`` at the centre of the south edge. Signals route on
+met1 to met4. The power grid has met1 rails, met4 straps of 1.6 um at a 50 um
+pitch over the logic and met5 straps of 3.2 um at a 50 um pitch across the whole
+block, which join the macros' met4 rings. The block is fed at both ends of each
+met5 strap on the west and east edges, and the static drop is at most 3% on each
+rail.
+
+Clock trees
+-----------
+
+Each clock pin drives its tree through one sky130_fd_sc_hd__clkbuf_16 placed
+beside the pin. The trees are built of clkbuf_4, clkbuf_8 and clkbuf_16 without
+non-default rules. The SRAM clock pins hang on the nearest leaf of their own
+clock's register tree rather than on a macro tree of their own. Clock gates
+start subtrees of their own, which the tree builder does not balance against the
+ungated registers, so the spread of insertion delay is large (see the run
+records); setup and hold repair after the tree work with the propagated clocks.
+
+Stage margins
+-------------
+
+Each stage repairs setup to its own margin, which must cover what the design
+loses before the next stage repairs it. The losses below are the fall of the
+worst ``core_clk`` setup slack at ss_100C_1v60 from each stage to the next, as
+measured on this block in the run record 'First layout'. The first stage times
+with ideal clocks, the next with propagated clocks, then with global-route
+estimates, with extracted parasitics, and last with the sign-off command's own
+extraction at maximum RC. The margins are those
+that the flow carries now. Placement and the clock tree lose more than their
+margins, so ``make margins`` fails until the flow carries the measured losses.
+
+==============  ============  =====================================
+Stage           Setup margin  Measured loss to the next stage
+==============  ============  =====================================
+placement       0.10 ns       0.631 ns (+0.108 to -0.523)
+clock tree      0.10 ns       0.995 ns (-0.523 to -1.518)
+global route    0.00 ns       -0.342 ns, a gain (-1.518 to -1.176)
+detailed route  0.00 ns       0.760 ns (-1.176 to -1.936)
+sign-off        0.00 ns       none, the slack is final
+==============  ============  =====================================

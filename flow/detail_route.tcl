@@ -8,9 +8,11 @@ set folder $design_dir/reports/8_route
 file mkdir $folder
 
 # Route with the router's iterations capped, so that a design that does not converge
-# still ends in bounded time with its violations reported
+# still ends in bounded time with its violations reported. DRT_END_ITER lowers the cap
+# for a quick look at a layout (each pass took about ten minutes on 8 threads).
+set end_iteration [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 15}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-detailed_route -output_drc $folder/drc.rpt -droute_end_iter 15 -verbose 1
+detailed_route -output_drc $folder/drc.rpt -droute_end_iter $end_iteration -verbose 1
 
 # Count the remaining violations and antennas
 set markers 0

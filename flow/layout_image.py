@@ -16,6 +16,23 @@ view = lay.LayoutView()
 view.load_layout(args.gds, True)
 view.load_layer_props(args.layers)
 view.max_hier()
+
+# Show only the routing layers, so that wells and implants do not hide the wires
+routing = ("met1", "met2", "met3", "met4", "met5")
+shown = []
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current().dup()
+    name = properties.name.lower()
+    visible = name.startswith(routing) and ("drawing" in name or "dg" in name)
+    properties.visible = visible
+    if visible:
+        shown.append(properties.name)
+    view.set_layer_properties(layer, properties)
+    layer.next()
+if not shown:
+    raise SystemExit("layout_image: no routing layer found in the layer properties")
+print(f"layout_image: showing {', '.join(shown)}")
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
