@@ -107,8 +107,8 @@ puts "eco: [dict size $moved] new, resized or moved cells, $changed nets to rout
 global_route -end_incremental
 
 # Route the changes and repair antennas on them
-detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -droute_end_iter 30 -verbose 1
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+detailed_route -output_drc $folder/drc.rpt -droute_end_iter 30 -verbose 1
 tee -quiet -file $folder/antennas.txt "check_antennas -verbose"
 
 # Fill again

@@ -119,5 +119,7 @@ What follows
 - Synthesize with `synth -nordff`, so that every RTL register keeps a partner for
   the rtl check.
 
-Not checked in this run: the scan shift simulation on the final netlist (`make
-check-scan-shift`), the ECO stage and a routing with all passes.
+Not checked in this run: a routing with all passes. The ECO stage, tried after
+the sign-off run on its parasitics, resized or added 814 cells and stopped in its
+incremental detailed routing with DRT-1231 (a pin without an access point), so
+the final views come from the filled database.
