@@ -72,14 +72,16 @@ Offset  Name            Access  Reset        Fields
                                              live: [8] RUNNING, [9] ADAPTING,
                                              [10] SWEEPING, [11] DRAINED
 0x010   STEP            RW      0x0000000C   [4:0] SHIFT, the LMS step 2^-SHIFT
-0x014   INIT_DELAY      RW      0x00000040   [10:0] D0, 4 to 2014
+0x014   INIT_DELAY      RW      0x00000040   [10:0] D0, 4 to 2022
 0x018   NCO_FREQ        RW      0x00000000   [31:0] F, phase step per sample
 0x01C   DLL_GAIN        RW      0x00000010   [5:0] SHIFT
 0x020   DLL_THRESHOLD   RW      0x00010000   [30:0] threshold
 0x024   DLL_DWELL       RW      0x00000040   [15:0] slots between moves at least
 0x028   DELAY           RO      0x00000000   [10:0] tracked residual delay D
-0x100   TAP_DIRECT[k]   RW      undefined    [31:16] I, [15:0] Q of h_k; k at 0x100 + 4k
-0x180   TAP_CONJ[k]     RW      undefined    [31:16] I, [15:0] Q of g_k; k at 0x180 + 4k
+0x100   TAP_DIRECT[k]   RW      undefined    [31:16] I, [15:0] Q of h_k;
+                                             k = 0 .. 23 at 0x100 + 4k
+0x180   TAP_CONJ[k]     RW      undefined    [31:16] I, [15:0] Q of g_k;
+                                             k = 0 .. 23 at 0x180 + 4k
 ======  ==============  ======  ===========  ==========================================
 
 RUNNING is set while the last pass was valid. ADAPTING is set while the last
@@ -93,7 +95,8 @@ Taps are addressed by their logical index k, through the tap base. A tap that
 reads as zero after a delay-lock move reads as 0 over APB too.
 
 The answer is an error (``pslverr`` with ``pready``) for: an address not in the
-table; a write to ID or DELAY; a write of INIT_DELAY outside 4 to 2014, which is
+table, which includes 0x160 to 0x17C and 0x1E0 to 0x1FC above the 24 taps of
+each branch; a write to ID or DELAY; a write of INIT_DELAY outside 4 to 2022, which is
 not taken; a tap write or CLEAR while the core is not drained; any access to
 COMMAND, STATUS, DELAY or the taps while the core is in reset. A write answered
 with an error changes nothing.
@@ -169,7 +172,7 @@ APB side is out of reset. The NCO step of this copy is in use from the first
 edge that accepts a strobe, so reference strobes ahead of the first received
 strobe step the write accumulator by it. If EN is set, the canceller starts at the first
 accepted strobe with D = INIT_DELAY, so it passes the received stream for
-INIT_DELAY + 33 samples and then adapts again.
+INIT_DELAY + 25 samples and then adapts again.
 
 ``presetn`` alone resets the APB registers to their reset values and the
 handshakes of the ``pclk`` side. The core keeps running with its copy until the

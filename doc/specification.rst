@@ -20,22 +20,23 @@ Parameters
 =============================  =========  ===================================
 Parameter                      Value      Note
 =============================  =========  ===================================
-Taps per branch, T             32         two branches, 64 complex taps
+Taps per branch, T             24         two branches, 48 complex taps
 Sample slot                    16 cycles  5 Msps at 80 MHz
 Stream samples                 12 bits    signed I and Q
 Derotated samples              13 bits    signed I and Q
 Taps                           16 bits    signed I and Q, 14 fraction bits
-Regressor window               T + 1      33 entries per branch
+Regressor window               T + 1      25 entries per branch
 Delay line                     2,048      samples, four 512x32 macros
-Residual delay D               4 to 2014  2,047 - (T + 1) at the top
+Residual delay D               4 to 2022  2,047 - (T + 1) at the top
 Output latency                 9 cycles   limit 20
 =============================  =========  ===================================
 
-T is fixed at 32. The filter reads two taps of each branch in every cycle, so a
-pass over the taps takes T/2 = 16 cycles, and the filter can serve 160 MHz
-divided by T. At T = 32 a pass fills the 16-cycle slot of a 5 Msps stream, so T
-cannot exceed 32. The accepted range of 24 to 40 is therefore used only down to
-24, and only if the synthesized size calls for it (see Size).
+T is 24. The filter reads two taps of each branch in every cycle, so a pass
+over the taps takes T/2 cycles, and the filter can serve 160 MHz divided by T.
+At T = 32 a pass would fill the 16-cycle slot of a 5 Msps stream, so T cannot
+exceed 32, and the accepted range of 24 to 40 is used only from 24 to 32. The
+size rule (see Size) set T to 24, where a pass takes 12 cycles of the 16-cycle
+slot.
 
 Sample slot
 -----------
@@ -108,15 +109,15 @@ serves at a time.
 Filter
 ~~~~~~
 
-The window of pass j holds u_j[k] and v_j[k] for k = 0 .. 32, where entry k is
+The window of pass j holds u_j[k] and v_j[k] for k = 0 .. 24, where entry k is
 the sample read k samples before the newest. The taps are h_k (direct) and g_k
-(conjugate), k = 0 .. 31. A tap that reads as zero (see Delay-lock loop)
+(conjugate), k = 0 .. 23. A tap that reads as zero (see Delay-lock loop)
 contributes zero. The pass computes the exact sum::
 
     acc_i = sum_k (hi*ui - hq*uq) + (gi*vi + gq*vq)
     acc_q = sum_k (hi*uq + hq*ui) + (gq*vi - gi*vq)
 
-over k = 0 .. 31 with u = u_j[k] and v = v_j[k], and::
+over k = 0 .. 23 with u = u_j[k] and v = v_j[k], and::
 
     y_i = sat_13((acc_i + 8192) >>> 14)
     y_q = sat_13((acc_q + 8192) >>> 14)
@@ -246,15 +247,15 @@ Delay-lock loop
 The loop works on the direct branch's taps as read in each pass. In an
 adapting slot j with ``CTRL.DLL_EN`` set::
 
-    E_early = sum over k = 0 .. 15 of  (hi^2 + hq^2)
-    E_late  = sum over k = 16 .. 31 of (hi^2 + hq^2)
+    E_early = sum over k = 0 .. 11 of  (hi^2 + hq^2)
+    E_late  = sum over k = 12 .. 23 of (hi^2 + hq^2)
     I       <- sat_32(I + ((E_late - E_early) >>> DLL_GAIN.SHIFT))
     dwell   <- min(dwell + 1, 65535)
 
 A move is requested when I > ``DLL_THRESHOLD`` (a later move, D + 1) or I <
 -``DLL_THRESHOLD`` (an earlier move, D - 1), and dwell >= ``DLL_DWELL``. After
 the request, or a refusal, I and dwell restart from zero. A move that would take D
-outside 4 .. 2014 is refused and sets ``STATUS.DELAY_LIMIT``.
+outside 4 .. 2022 is refused and sets ``STATUS.DELAY_LIMIT``.
 
 I and dwell hold their values in any other slot, so the loop is held whenever
 adaptation is halted, while software loads taps, and during start-up and gap
@@ -267,8 +268,8 @@ A move requested in slot j takes effect at strobe j+2:
 * D - 1: r(j+2) = r(j+1) + 2. Two samples are read and the window shifts by two.
 
 The tap base b moves with D (b + 1 for a later move, b - 1 for an earlier one,
-mod 32), so that logical tap k of pass j+2 is the physical tap (k + b) mod 32,
-and every tap keeps its delay. The physical tap that wraps round, logical tap 31
+mod 24), so that logical tap k of pass j+2 is the physical tap (k + b) mod 24,
+and every tap keeps its delay. The physical tap that wraps round, logical tap 23
 after a later move or logical tap 0 after an earlier one, reads as zero in both
 branches until it is next written. Its next update starts from zero. An update
 captured before the move does not end this state, and neither does a write that
@@ -295,8 +296,9 @@ pointer (one per slot, none or two after a move). Port 1 is tied off.
 
 A tap-bank word holds {I[15:0], Q[15:0]} of one tap. The physical tap p of a
 branch is in the even bank for even p and the odd bank for odd p, at word p >>
-1. Only words 0 to 15 are used. Port 1 carries the filter's reads: in cycle t
-of a pass (t = 0 .. 15) each bank reads word t. Port 0 carries the LMS writes,
+1. Only words 0 to 11 are used. Port 1 carries the filter's reads: in cycle t
+of a pass (t = 0 .. 11) each bank reads word t, and port 1 is idle in the other
+4 cycles of a 16-cycle slot. Port 0 carries the LMS writes,
 the clear sweep, and APB tap reads and writes.
 
 The macros give read data after the falling edge of the clock, so a read has
@@ -304,8 +306,8 @@ half a cycle. Every read port is captured by a register placed at the macro's
 data pins, with no logic in between. The ``dout`` pins drive at most 27.6 fF,
 which also calls for that register.
 
-Each bank's port 0 carries LMS writes in 32 of every 64 cycles, in runs of at
-most 32 cycles, so a bank serves an APB tap read in any cycle in which it has no
+Each bank's port 0 carries LMS writes in 24 of every 64 cycles, in runs of at
+most 12 cycles, so a bank serves an APB tap read in any cycle in which it has no
 LMS write, whether or not the
 streams run. Tap writes from the sweep or from APB are taken only while
 adaptation is halted and drained, and never on the word that port 1 reads in the
@@ -323,9 +325,11 @@ Pipeline
 
 Cycles are counted from c(j), the cycle in which strobe j is sampled at the
 port. The pass j started by strobe j reads its taps in cycles c(j) + 2 to
-c(j) + 17. The pass for y(j+1) thus reads its last taps one cycle after d(j+1)
-arrives, at c(j+1) + 1, and y(j+1) is ready at c(j+1) + 7. The error follows one
-cycle later and leaves on ``out_*`` at c(j+1) + 9.
+c(j) + 13, and y(j+1) is ready six cycles after its last read, at c(j) + 19,
+which is c(j+1) + 3 in a 16-cycle slot. It is held until the error unit takes it
+at c(j+1) + 7, the cycle it would reach at T = 32, so the output latency does
+not depend on T. The error follows one cycle later and leaves on ``out_*`` at
+c(j+1) + 9.
 
 The LMS loop is the critical loop. A tap read in pass j must be written back
 before pass j+1 reads the same word, 16 cycles later, and the error e(j) that
@@ -349,8 +353,8 @@ write to next read                             1
 fixed total                                    14
 =============================================  ======
 
-The loop takes T/2 - 1 = 15 cycles of reads plus the fixed 14, which is 29
-cycles at T = 32, against the 32 cycles of two slots. Each LMS engine captures
+The loop takes T/2 - 1 = 11 cycles of reads plus the fixed 14, which is 25
+cycles at T = 24 (29 at T = 32), against the 32 cycles of two slots. Each LMS engine captures
 the tap value that the filter reads and the matching window entry, holds them
 for 12 cycles until the scaled error is ready, and writes the updated tap on
 port 0. Engine 0 serves the even banks and engine 1 the odd banks: in a slot
@@ -447,14 +451,14 @@ nearer. Otherwise T stays at 32 and this table is corrected. Nothing is added to
 reach a size.
 
 The first synthesis with Booth multipliers and the kit's adder cells counted
-41,850 cells. Mapped for speed with prefix adders and no adder cells (run record
-'Placement with prefix adders and an ABC script without rewriting'), the design
-counts 45,115 cells and 0.471 mm2 at T = 32, 25% above 36,000, with the
-multipliers and the two windows taking most of the difference. Lowering T to 24
-would remove about 2,000 cells of window and multiplexers and so comes nearer,
-which by the rule above calls for T = 24. That change reaches the sequencer,
-filter, delay-lock loop, windows, tap access, model and bench, and has not been
-made yet, so T stays at 32 and the size is open.
+41,850 cells at T = 32. Mapped for speed with prefix adders and no adder cells
+(run record 'Placement with prefix adders and an ABC script without rewriting'),
+the design counted 45,115 cells and 0.471 mm2 at T = 32, 25% above 36,000, with
+the multipliers and the two windows taking most of the difference. Lowering T
+to 24 removes window entries, their multiplexers and a quarter of the tap
+counters, and so comes nearer; by the rule above T is 24.
+
+SIZE_AT_24
 
 Floorplan
 ---------
