@@ -25,7 +25,9 @@ First review
      - serious
      - T is at most 32 at 5 Msps. It stays at 32 unless the first synthesis is
        above 36,000 cells and a lower T comes nearer; otherwise the size table
-       is corrected.
+       is corrected. The first synthesis counted 41,850 cells at T = 32, so T
+       is 24, and the size table is corrected to the 44,394 cells counted
+       there.
      - ``workload`` at one sample every 16 cycles, its ``sample_cycles`` and
        ``taps_per_branch`` figures against the specification's goals
    * - R2
@@ -126,8 +128,8 @@ fix is in the specification.
        errors 2 and 3 both banks of the conjugate branch, so every tap sees
        odd and even regressors. Engine 0 serves the even banks and engine 1 the
        odd banks. The update rate and the two-sample delay are unchanged; a
-       bank's write runs grow to 32 cycles, so the APB tap latency bound is 32
-       ``pclk`` cycles. Strict alternation by sample parity, the first fix
+       bank's write runs grew to 32 cycles at T = 32 (12 at T = 24), so the APB
+       tap latency bound is 32 ``pclk`` cycles. Strict alternation by sample parity, the first fix
        tried, still gave each tap one regressor parity and failed this case.
      - ``review_cases``: reference with zero even samples converges
    * - S2

@@ -458,7 +458,34 @@ the multipliers and the two windows taking most of the difference. Lowering T
 to 24 removes window entries, their multiplexers and a quarter of the tap
 counters, and so comes nearer; by the rule above T is 24.
 
-SIZE_AT_24
+At T = 24 the synthesized design counts 44,394 cells, against 45,115 at T = 32,
+and is still 23% above 36,000. The windows lost 946 cells, less than the 2,000
+expected, because the filter and the engines, which do not depend on T, hold
+most of the logic. The delay-lock loop grew by 346 cells, where its energy sums
+were split for timing. The table below gives the count by unit, from a
+synthesis that keeps the hierarchy (44,682 cells in all). Since T cannot go
+below 24, the planned size of 36,000 cells is corrected to about 44,500 cells.
+Synthesis keeps every RTL register apart from the memory read ports, so that
+each has its own flip-flop.
+
+=====================================  ======  ======
+Unit                                   T = 32  T = 24
+=====================================  ======  ======
+filter, four complex MACs              14,102  14,102
+LMS engines                            9,432   9,516
+delay-lock loop                        5,437   5,783
+derotator                              4,938   4,939
+regressor windows                      4,754   3,808
+sequencer                              1,717   1,660
+NCO                                    1,462   1,462
+tap access                             1,130   1,084
+APB registers and crossings            1,104   1,080
+delay-line control                     438     438
+error unit                             376     376
+SRAM wrapper registers                 276     276
+other                                  158     158
+total, hierarchy kept                  45,324  44,682
+=====================================  ======  ======
 
 Floorplan
 ---------
@@ -486,8 +513,12 @@ centre of south row    790 um wide, error unit, LMS engines, stream pins
 =====================  =====================================================
 
 The channel between the tap banks and the south die edge carries each bank's
-port 0 data from the engines at the centre to the far bank. It holds no rows, so
-it is routing only. The channels between macros keep their rows, but carry soft
+port 0 data from the engines at the centre to the far bank. It holds rows only
+under each bank's dout0 pins, 12 um wider on each side, where the place stage
+puts the registers that capture port 0; a soft blockage keeps the placer's other
+cells out, so the rest of the channel is routing only. Every other capture
+register is placed just outside the keep-out at its macro's data pins, since a
+dout pin drives at most 27.6 fF. The channels between macros keep their rows, but carry soft
 placement blockages, so that only repair and legalization put cells there. A
 macro's top edge stands 0.8 um above a multiple of 6.9 um.
 

@@ -94,19 +94,19 @@ module pcc
   logic [10:0] read_pointer;
   logic [10:0] delay;
   logic [1:0]  read_count;
-  logic [4:0]  base;
+  logic [TAP_BITS-1:0] base;
   logic        limit_event;
   logic        gap_event;
   logic        read_active;
-  logic [3:0]  read_word;
+  logic [WORD_BITS-1:0] read_word;
   logic        read_next_active;
-  logic [3:0]  read_next_word;
-  logic [4:0]  select_even;
-  logic [4:0]  select_odd;
+  logic [WORD_BITS-1:0] read_next_word;
+  logic [TAP_BITS-1:0] select_even;
+  logic [TAP_BITS-1:0] select_odd;
   logic        capture_valid;
   logic        capture_first;
   logic        capture_last;
-  logic [3:0]  capture_word;
+  logic [WORD_BITS-1:0] capture_word;
   logic        capture_conj;
   logic        capture_parity;
   logic        capture_dll;
@@ -116,16 +116,16 @@ module pcc
   logic        capture_wrap_odd;
   logic [3:0]  capture_stale;
   logic        pass_valid_final;
-  logic [31:0] stale_direct;
-  logic [31:0] stale_conj;
+  logic [TAPS-1:0] stale_direct;
+  logic [TAPS-1:0] stale_conj;
   logic        sweep_start;
   logic        sweep_launch;
-  logic [3:0]  sweep_word;
+  logic [WORD_BITS-1:0] sweep_word;
   logic        sweeping;
   logic        drained;
   logic        access_clear;
   logic        access_clear_conj;
-  logic [4:0]  access_clear_tap;
+  logic [TAP_BITS-1:0] access_clear_tap;
 
   // Delay line, NCO and derotator
   logic [10:0]        write_pointer;
@@ -166,7 +166,7 @@ module pcc
 
   // LMS engines
   logic               engine0_valid;
-  logic [3:0]         engine0_word;
+  logic [WORD_BITS-1:0] engine0_word;
   logic               engine0_stale;
   logic               engine0_parity;
   logic               engine0_conj;
@@ -174,7 +174,7 @@ module pcc
   logic signed [12:0] engine0_x_i;
   logic signed [12:0] engine0_x_q;
   logic               engine1_valid;
-  logic [3:0]         engine1_word;
+  logic [WORD_BITS-1:0] engine1_word;
   logic               engine1_stale;
   logic               engine1_parity;
   logic               engine1_conj;
@@ -185,13 +185,13 @@ module pcc
   logic               lms0_conj;
   logic               lms0_clear;
   logic               lms0_parity;
-  logic [3:0]         lms0_word;
+  logic [WORD_BITS-1:0] lms0_word;
   logic [31:0]        lms0_data;
   logic               lms1_write;
   logic               lms1_conj;
   logic               lms1_clear;
   logic               lms1_parity;
-  logic [3:0]         lms1_word;
+  logic [WORD_BITS-1:0] lms1_word;
   logic [31:0]        lms1_data;
 
   // Delay-lock loop
@@ -452,7 +452,7 @@ module pcc
   );
 
   // Tap banks; port 1 reads word t in cycle t of each pass
-  assign bank_read_addr = {4'd0, read_word};
+  assign bank_read_addr = 8'(read_word);
 
   pcc_sram_256x32 u_bank_de (
     .clk(core_clk),

@@ -1,6 +1,8 @@
 // APB registers and clock-domain crossings
 
-module pcc_apb_regs (
+module pcc_apb_regs
+  import pcc_pkg::*;
+(
   input  logic        pclk,
   input  logic        preset_n,
   input  logic [11:0] paddr,
@@ -39,8 +41,8 @@ module pcc_apb_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h5043_4301;
 
-  localparam logic [10:0] INIT_DELAY_MIN = 11'd4;
-  localparam logic [10:0] INIT_DELAY_MAX = 11'd2014;
+  localparam logic [10:0] INIT_DELAY_MIN = 11'(DELAY_MIN);
+  localparam logic [10:0] INIT_DELAY_MAX = 11'(DELAY_MAX);
 
   // Configuration register slots
   localparam int CTRL          = 0;
@@ -142,7 +144,7 @@ module pcc_apb_regs (
   assign select_config[DLL_THRESHOLD] = aligned && word == 10'h008;
   assign select_config[DLL_DWELL]     = aligned && word == 10'h009;
   assign select_delay                 = aligned && word == 10'h00A;
-  assign select_tap                   = aligned && paddr[11:8] == 4'h1;
+  assign select_tap                   = aligned && paddr[11:8] == 4'h1 && paddr[6:2] < 5'(TAPS);
 
   assign mapped = select_id || select_command || select_status || select_delay || select_tap
                || (select_config != 7'd0);

@@ -44,10 +44,10 @@ module pcc_dll (
   logic               square_first;
   logic               square_late_even;
   logic               square_late_odd;
-  logic [30:0]        energy_even_i;
-  logic [30:0]        energy_even_q;
-  logic [30:0]        energy_odd_i;
-  logic [30:0]        energy_odd_q;
+  logic [30:0]        energy_even_i [2];
+  logic [30:0]        energy_even_q [2];
+  logic [30:0]        energy_odd_i [2];
+  logic [30:0]        energy_odd_q [2];
   logic               term_valid;
   logic               term_first;
   logic signed [34:0] term;
@@ -73,10 +73,11 @@ module pcc_dll (
   logic               below;
   logic               fire;
 
-  // Square one half of a tap word. The square folds the sign into a 15-bit
-  // magnitude m, with x^2 = (m + s)^2 = m^2 + 2*s*m + s, and forms m^2 from its
-  // diagonal and doubled cross products only.
-  function automatic logic [30:0] half_energy(input logic [15:0] half);
+  // Square one half of a tap word, in two parts that the next stage adds. The square
+  // folds the sign into a 15-bit magnitude m, with x^2 = (m + s)^2 = m^2 + 2*s*m + s,
+  // and forms m^2 from its diagonal and doubled cross products only. Part 0 holds the
+  // diagonal and the cross products of bits 0 to 6, part 1 the rest.
+  function automatic logic [30:0] half_energy(input logic [15:0] half, input logic part);
     logic        sign;
     logic [14:0] magnitude;
     logic [14:0] upper;
@@ -89,14 +90,18 @@ module pcc_dll (
     for (int b = 0; b < 15; b++) begin
       diagonal[2 * b] = magnitude[b];
     end
-    sum = diagonal;
+    sum = part ? 31'd0 : diagonal;
     for (int b = 0; b < 14; b++) begin
-      upper = magnitude & ~((15'd2 << b) - 15'd1);
-      pairs = 31'(upper) << (b + 1);
-      sum = sum + (magnitude[b] ? pairs : 31'd0);
+      if ((b >= 7) == part) begin
+        upper = magnitude & ~((15'd2 << b) - 15'd1);
+        pairs = 31'(upper) << (b + 1);
+        sum = sum + (magnitude[b] ? pairs : 31'd0);
+      end
     end
-    sum = sum + (sign ? 31'(magnitude) << 1 : 31'd0);
-    sum = sum + 31'(sign);
+    if (part) begin
+      sum = sum + (sign ? 31'(magnitude) << 1 : 31'd0);
+      sum = sum + 31'(sign);
+    end
     return sum;
   endfunction
 
@@ -143,10 +148,12 @@ module pcc_dll (
 
   // Square the taps and sum each pair, zero for a tap that reads as zero
   always_ff @(posedge energy_clk) begin
-    energy_even_i <= direct_stale_even ? 31'd0 : half_energy(direct_even[31:16]);
-    energy_even_q <= direct_stale_even ? 31'd0 : half_energy(direct_even[15:0]);
-    energy_odd_i <= direct_stale_odd ? 31'd0 : half_energy(direct_odd[31:16]);
-    energy_odd_q <= direct_stale_odd ? 31'd0 : half_energy(direct_odd[15:0]);
+    for (int part = 0; part < 2; part++) begin
+      energy_even_i[part] <= direct_stale_even ? 31'd0 : half_energy(direct_even[31:16], part[0]);
+      energy_even_q[part] <= direct_stale_even ? 31'd0 : half_energy(direct_even[15:0], part[0]);
+      energy_odd_i[part] <= direct_stale_odd ? 31'd0 : half_energy(direct_odd[31:16], part[0]);
+      energy_odd_q[part] <= direct_stale_odd ? 31'd0 : half_energy(direct_odd[15:0], part[0]);
+    end
     square_first <= capture_first;
     square_late_even <= capture_late_even;
     square_late_odd <= capture_late_odd;
@@ -155,12 +162,16 @@ module pcc_dll (
   // Sign each energy by its half of the taps. A negated energy is its
   // complement plus one, so all negations share the one adder.
   always_ff @(posedge energy_clk) begin
-    term <= (square_late_even ? 35'(energy_even_i) : ~35'(energy_even_i))
-          + (square_late_even ? 35'(energy_even_q) : ~35'(energy_even_q))
-          + (square_late_odd ? 35'(energy_odd_i) : ~35'(energy_odd_i))
-          + (square_late_odd ? 35'(energy_odd_q) : ~35'(energy_odd_q))
-          + (square_late_even ? 35'd0 : 35'd2)
-          + (square_late_odd ? 35'd0 : 35'd2);
+    term <= (square_late_even ? 35'(energy_even_i[0]) : ~35'(energy_even_i[0]))
+          + (square_late_even ? 35'(energy_even_i[1]) : ~35'(energy_even_i[1]))
+          + (square_late_even ? 35'(energy_even_q[0]) : ~35'(energy_even_q[0]))
+          + (square_late_even ? 35'(energy_even_q[1]) : ~35'(energy_even_q[1]))
+          + (square_late_odd ? 35'(energy_odd_i[0]) : ~35'(energy_odd_i[0]))
+          + (square_late_odd ? 35'(energy_odd_i[1]) : ~35'(energy_odd_i[1]))
+          + (square_late_odd ? 35'(energy_odd_q[0]) : ~35'(energy_odd_q[0]))
+          + (square_late_odd ? 35'(energy_odd_q[1]) : ~35'(energy_odd_q[1]))
+          + (square_late_even ? 35'd0 : 35'd4)
+          + (square_late_odd ? 35'd0 : 35'd4);
     term_first <= square_first;
   end
 

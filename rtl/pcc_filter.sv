@@ -9,7 +9,7 @@ module pcc_filter
   input  logic                        capture_valid,
   input  logic                        capture_first,
   input  logic                        capture_last,
-  input  logic [3:0]                  capture_word,
+  input  logic [WORD_BITS-1:0]        capture_word,
   input  logic                        capture_conj,
   input  logic                        capture_parity,
   input  logic                        capture_wrap_even,
@@ -48,7 +48,7 @@ module pcc_filter
 
   // Engine 0, even banks
   output logic                        engine0_valid,
-  output logic [3:0]                  engine0_word,
+  output logic [WORD_BITS-1:0]        engine0_word,
   output logic                        engine0_stale,
   output logic                        engine0_parity,
   output logic                        engine0_conj,
@@ -58,7 +58,7 @@ module pcc_filter
 
   // Engine 1, odd banks, one cycle later
   output logic                        engine1_valid,
-  output logic [3:0]                  engine1_word,
+  output logic [WORD_BITS-1:0]        engine1_word,
   output logic                        engine1_stale,
   output logic                        engine1_parity,
   output logic                        engine1_conj,
@@ -187,7 +187,7 @@ module pcc_filter
   assign branch_last_i = capture_conj ? v_last_i : u_last_i;
   assign branch_last_q = capture_conj ? v_last_q : u_last_q;
 
-  // Entry k + 1 of an even tap is the odd bank's entry, or entry 32 after a wrap
+  // Entry k + 1 of an even tap is the odd bank's entry, or entry T after a wrap
   assign engine0_valid = capture_valid;
   assign engine0_word = capture_word;
   assign engine0_stale = capture_conj ? capture_stale[2] : capture_stale[0];
@@ -198,7 +198,7 @@ module pcc_filter
   assign engine0_x_q = capture_wrap_even ? branch_last_q : branch_odd_q;
 
   // Entry k + 1 of an odd tap is the next cycle's even entry. The last word
-  // takes the first word's entry and a wrap takes entry 32, both kept here
+  // takes the first word's entry and a wrap takes entry T, both kept here
   // because the window may shift right after the pass.
   always_ff @(posedge clk) begin
     if (capture_valid & capture_first) begin

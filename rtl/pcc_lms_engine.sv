@@ -1,12 +1,14 @@
 // LMS update engine of one bank parity
-module pcc_lms_engine (
+module pcc_lms_engine
+  import pcc_pkg::*;
+(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
 
   // Tap and window entry as read by the filter
   input  logic               capture_valid,
-  input  logic [3:0]         capture_word,
+  input  logic [WORD_BITS-1:0] capture_word,
   input  logic               capture_stale,
   input  logic               capture_parity,
   input  logic               capture_conj,
@@ -27,14 +29,14 @@ module pcc_lms_engine (
   output logic               write_conj,
   output logic               write_clear,
   output logic               write_parity,
-  output logic [3:0]         write_word,
+  output logic [WORD_BITS-1:0] write_word,
   output logic [31:0]        write_data
 );
 
   localparam int HOLD = 6;
 
   logic                       hold_valid [HOLD];
-  logic [3:0]                 hold_word [HOLD + 2];
+  logic [WORD_BITS-1:0]       hold_word [HOLD + 2];
   logic                       hold_stale [HOLD + 2];
   logic                       hold_parity [HOLD + 2];
   logic                       hold_conj [HOLD - 1];

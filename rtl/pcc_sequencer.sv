@@ -45,7 +45,7 @@ module pcc_sequencer
   output logic [10:0] read_pointer,
   output logic [10:0] delay,
   output logic [1:0]  read_count,
-  output logic [4:0]  base,
+  output logic [TAP_BITS-1:0] base,
 
   // Delay-lock moves
   input  logic        move_request,
@@ -56,19 +56,19 @@ module pcc_sequencer
 
   // Port 1 reads
   output logic        read_active,
-  output logic [3:0]  read_word,
+  output logic [WORD_BITS-1:0] read_word,
   output logic        read_next_active,
-  output logic [3:0]  read_next_word,
+  output logic [WORD_BITS-1:0] read_next_word,
 
   // Window selects
-  output logic [4:0]  select_even,
-  output logic [4:0]  select_odd,
+  output logic [TAP_BITS-1:0] select_even,
+  output logic [TAP_BITS-1:0] select_odd,
 
   // Captured taps
   output logic        capture_valid,
   output logic        capture_first,
   output logic        capture_last,
-  output logic [3:0]  capture_word,
+  output logic [WORD_BITS-1:0] capture_word,
   output logic        capture_conj,
   output logic        capture_parity,
   output logic        capture_dll,
@@ -87,23 +87,23 @@ module pcc_sequencer
   input  logic        lms0_conj,
   input  logic        lms0_clear,
   input  logic        lms0_parity,
-  input  logic [3:0]  lms0_word,
+  input  logic [WORD_BITS-1:0] lms0_word,
   input  logic        lms1_write,
   input  logic        lms1_conj,
   input  logic        lms1_clear,
   input  logic        lms1_parity,
-  input  logic [3:0]  lms1_word,
+  input  logic [WORD_BITS-1:0] lms1_word,
   input  logic        access_clear,
   input  logic        access_clear_conj,
-  input  logic [4:0]  access_clear_tap,
-  output logic [31:0] stale_direct,
-  output logic [31:0] stale_conj,
+  input  logic [TAP_BITS-1:0] access_clear_tap,
+  output logic [TAPS-1:0] stale_direct,
+  output logic [TAPS-1:0] stale_conj,
 
   // Clear sweep
   input  logic        sweep_start,
   input  logic        lms_busy,
   output logic        sweep_launch,
-  output logic [3:0]  sweep_word,
+  output logic [WORD_BITS-1:0] sweep_word,
   output logic        sweeping,
 
   // Live status
@@ -111,6 +111,12 @@ module pcc_sequencer
 );
 
   localparam logic [11:0] WINDOW_FILL = 12'(WINDOW);
+  localparam logic [WORD_BITS-1:0] LAST_WORD = WORD_BITS'(WORDS - 1);
+
+  // Hold DRAINED off for the 32 cycles that the interface gives. The engines issue
+  // the last write of a pass 25 cycles after its strobe at T = 24, 29 at T = 32.
+  localparam int DRAIN_CYCLES = 32;
+  localparam int DRAIN_BITS = $clog2(DRAIN_CYCLES + 1);
 
   logic        slot_en;
   logic [31:0] held_nco_freq;
@@ -139,11 +145,11 @@ module pcc_sequencer
   logic        previous_valid;
   logic [1:0]  suppress;
   logic        adapt_now;
-  logic [5:0]  drain_count;
-  logic [4:0]  move_tap;
+  logic [DRAIN_BITS-1:0] drain_count;
+  logic [TAP_BITS-1:0] move_tap;
   logic        blocked_valid;
   logic        blocked_parity;
-  logic [4:0]  blocked_tap;
+  logic [TAP_BITS-1:0] blocked_tap;
   logic [11:0] delay_future;
   logic [11:0] delay_request;
   logic        request_ok;
@@ -151,17 +157,17 @@ module pcc_sequencer
   logic        context_parity;
   logic        context_dll;
   logic        select_active;
-  logic [3:0]  select_word;
+  logic [WORD_BITS-1:0] select_word;
   logic        select_conj;
   logic        select_parity;
   logic        select_dll;
   logic [3:0]  select_stale;
-  logic [31:0] stale_direct_next;
-  logic [31:0] stale_conj_next;
+  logic [TAPS-1:0] stale_direct_next;
+  logic [TAPS-1:0] stale_conj_next;
   logic        lms0_clear_ok;
   logic        lms1_clear_ok;
-  logic [4:0]  lms0_tap;
-  logic [4:0]  lms1_tap;
+  logic [TAP_BITS-1:0] lms0_tap;
+  logic [TAP_BITS-1:0] lms1_tap;
 
   // Index the strobe being taken
   assign parity_next = ~slot_parity;
@@ -172,7 +178,7 @@ module pcc_sequencer
   // Apply a move due at this strobe
   assign move_now = pending_valid[parity_next];
   assign move_now_later = pending_later[parity_next];
-  assign move_tap = move_now_later ? base : base - 5'd1;
+  assign move_tap = move_now_later ? base : tap_sub(base, TAP_BITS'(1));
 
   always_comb begin
     delay_moved = delay;
@@ -206,7 +212,7 @@ module pcc_sequencer
   assign valid_base = cfg_en & ~restart_now & (fill_now >= fill_need);
 
   // Judge the update
-  assign pass_done = read_active & (read_word == 4'd15);
+  assign pass_done = read_active & (read_word == LAST_WORD);
   assign adapt_now = cfg_en & cfg_adapt & previous_valid & valid_base & (suppress == 2'd0);
 
   // Follow the configured F until strobes are accepted after a core reset, then take it
@@ -255,7 +261,7 @@ module pcc_sequencer
       restart <= 1'b0;
       read_pointer <= 11'd0;
       delay <= 11'd0;
-      base <= 5'd0;
+      base <= '0;
       fill <= 12'd0;
       suppress <= 2'd0;
       gap_event <= 1'b0;
@@ -274,7 +280,7 @@ module pcc_sequencer
         read_pointer <= start ? read_start : (gap ? read_gap : read_stepped);
         fill <= restart_now ? 12'd0 : fill_now;
         if (move_now) begin
-          base <= move_now_later ? base + 5'd1 : base - 5'd1;
+          base <= move_now_later ? tap_add(base, TAP_BITS'(1)) : tap_sub(base, TAP_BITS'(1));
         end
         if (suppress != 2'd0) begin
           suppress <= suppress - 2'd1;
@@ -353,36 +359,36 @@ module pcc_sequencer
   // Count down the updates in flight
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drain_count <= 6'd0;
+      drain_count <= '0;
     end else if (rx_accept & adapt_now) begin
-      drain_count <= 6'd32;
-    end else if (drain_count != 6'd0) begin
-      drain_count <= drain_count - 6'd1;
+      drain_count <= DRAIN_BITS'(DRAIN_CYCLES);
+    end else if (drain_count != '0) begin
+      drain_count <= drain_count - 1'b1;
     end
   end
 
-  assign drained = ~cfg_adapt & (drain_count == 6'd0);
+  assign drained = ~cfg_adapt & (drain_count == '0);
 
   // Step the port 1 reads
-  assign read_next_active = rx_accept | (read_active & (read_word != 4'd15));
-  assign read_next_word = rx_accept ? 4'd0 : read_word + 4'd1;
+  assign read_next_active = rx_accept | (read_active & (read_word != LAST_WORD));
+  assign read_next_word = rx_accept ? '0 : read_word + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_active <= 1'b0;
-      read_word <= 4'd0;
+      read_word <= '0;
       context_conj <= 1'b0;
       context_parity <= 1'b0;
       context_dll <= 1'b0;
       select_active <= 1'b0;
-      select_word <= 4'd0;
+      select_word <= '0;
       select_conj <= 1'b0;
       select_parity <= 1'b0;
       select_dll <= 1'b0;
       capture_valid <= 1'b0;
       capture_first <= 1'b0;
       capture_last <= 1'b0;
-      capture_word <= 4'd0;
+      capture_word <= '0;
       capture_conj <= 1'b0;
       capture_parity <= 1'b0;
       capture_dll <= 1'b0;
@@ -402,8 +408,8 @@ module pcc_sequencer
       select_parity <= context_parity;
       select_dll <= context_dll;
       capture_valid <= select_active;
-      capture_first <= select_active & (select_word == 4'd0);
-      capture_last <= select_active & (select_word == 4'd15);
+      capture_first <= select_active & (select_word == '0);
+      capture_last <= select_active & (select_word == LAST_WORD);
       capture_word <= select_word;
       capture_conj <= select_conj;
       capture_parity <= select_parity;
@@ -411,14 +417,14 @@ module pcc_sequencer
     end
   end
 
-  // Map physical taps to window entries
+  // Map physical taps to window entries, k = (p - b) mod T
   always_ff @(posedge clk) begin
-    select_even <= {read_word, 1'b0} - base;
-    select_odd <= {read_word, 1'b1} - base;
-    capture_late_even <= select_even[4];
-    capture_late_odd <= select_odd[4];
-    capture_wrap_even <= (select_even == 5'd31);
-    capture_wrap_odd <= (select_odd == 5'd31);
+    select_even <= tap_sub({read_word, 1'b0}, base);
+    select_odd <= tap_sub({read_word, 1'b1}, base);
+    capture_late_even <= (select_even >= TAP_BITS'(TAPS / 2));
+    capture_late_odd <= (select_odd >= TAP_BITS'(TAPS / 2));
+    capture_wrap_even <= (select_even == TAP_BITS'(TAPS - 1));
+    capture_wrap_odd <= (select_odd == TAP_BITS'(TAPS - 1));
     capture_stale <= select_stale;
   end
 
@@ -437,13 +443,13 @@ module pcc_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweeping <= 1'b1;
-      sweep_word <= 4'd0;
+      sweep_word <= '0;
     end else if (sweep_start) begin
       sweeping <= 1'b1;
-      sweep_word <= 4'd0;
+      sweep_word <= '0;
     end else if (sweep_launch) begin
-      sweep_word <= sweep_word + 4'd1;
-      if (sweep_word == 4'd15) begin
+      sweep_word <= sweep_word + 1'b1;
+      if (sweep_word == LAST_WORD) begin
         sweeping <= 1'b0;
       end
     end
@@ -454,7 +460,7 @@ module pcc_sequencer
     if (!rst_n) begin
       blocked_valid <= 1'b0;
       blocked_parity <= 1'b0;
-      blocked_tap <= 5'd0;
+      blocked_tap <= '0;
     end else if (rx_accept) begin
       blocked_valid <= move_now;
       blocked_parity <= slot_parity;
@@ -506,8 +512,8 @@ module pcc_sequencer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stale_direct <= 32'd0;
-      stale_conj <= 32'd0;
+      stale_direct <= '0;
+      stale_conj <= '0;
     end else begin
       stale_direct <= stale_direct_next;
       stale_conj <= stale_conj_next;

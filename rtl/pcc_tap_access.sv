@@ -9,17 +9,17 @@ module pcc_tap_access
   input  logic             core_req,
   input  logic [2:0]       core_req_kind,
   input  logic             core_req_conj,
-  input  logic [4:0]       core_req_index,
+  input  logic [TAP_BITS-1:0] core_req_index,
   input  logic [31:0]      core_req_wdata,
   output logic             core_done,
   output logic             core_err,
   output logic [31:0]      core_rdata,
 
   // Core state
-  input  logic [4:0]       base,
+  input  logic [TAP_BITS-1:0] base,
   input  logic [10:0]      delay,
-  input  logic [31:0]      stale_direct,
-  input  logic [31:0]      stale_conj,
+  input  logic [TAPS-1:0] stale_direct,
+  input  logic [TAPS-1:0] stale_conj,
   input  logic             running,
   input  logic             adapting,
   input  logic             sweeping,
@@ -34,24 +34,24 @@ module pcc_tap_access
   // Sweep and flag control
   output logic             sweep_start,
   input  logic             sweep_launch,
-  input  logic [3:0]       sweep_word,
+  input  logic [WORD_BITS-1:0] sweep_word,
   output logic             access_clear,
   output logic             access_clear_conj,
-  output logic [4:0]       access_clear_tap,
+  output logic [TAP_BITS-1:0] access_clear_tap,
 
   // LMS writes
   input  logic             lms0_write,
   input  logic             lms0_conj,
-  input  logic [3:0]       lms0_word,
+  input  logic [WORD_BITS-1:0] lms0_word,
   input  logic [31:0]      lms0_data,
   input  logic             lms1_write,
   input  logic             lms1_conj,
-  input  logic [3:0]       lms1_word,
+  input  logic [WORD_BITS-1:0] lms1_word,
   input  logic [31:0]      lms1_data,
 
   // Port 1 word of the next cycle
   input  logic             read_next_active,
-  input  logic [3:0]       read_next_word,
+  input  logic [WORD_BITS-1:0] read_next_word,
 
   // Bank port 0, banks ordered de, do, ce, co
   output logic [3:0]       bank_csb,
@@ -66,6 +66,7 @@ module pcc_tap_access
     WAIT_PORT,
     READ_ADDRESS,
     READ_MACRO,
+    READ_SELECT,
     READ_DATA,
     RELEASE
   } access_state_t;
@@ -73,13 +74,14 @@ module pcc_tap_access
   access_state_t state;
   logic [3:0]    sticky;
   logic [31:0]   status;
-  logic [4:0]    access_tap;
+  logic [TAP_BITS-1:0] access_tap;
   logic          access_conj;
   logic          access_write;
   logic [31:0]   access_data;
   logic [1:0]    access_bank;
-  logic [3:0]    access_word;
-  logic [4:0]    request_tap;
+  logic [WORD_BITS-1:0] access_word;
+  logic [TAP_BITS-1:0] request_tap;
+  logic [31:0]   read_data;
   logic [3:0]    lms_hit;
   logic          port_free;
   logic          access_launch;
@@ -88,10 +90,10 @@ module pcc_tap_access
   // Assemble the status word
   assign status = {20'd0, drained, sweeping, adapting, running, 4'd0, sticky};
 
-  // Map the logical tap through the base
-  assign request_tap = core_req_index + base;
+  // Map the logical tap through the base, p = (k + b) mod T
+  assign request_tap = tap_add(core_req_index, base);
   assign access_bank = {access_conj, access_tap[0]};
-  assign access_word = access_tap[4:1];
+  assign access_word = access_tap[TAP_BITS-1:1];
 
   // Find the banks written by the engines in the next cycle
   assign lms_hit[0] = lms0_write & ~lms0_conj;
@@ -115,8 +117,8 @@ module pcc_tap_access
       sweep_start <= 1'b0;
       access_clear <= 1'b0;
       access_clear_conj <= 1'b0;
-      access_clear_tap <= 5'd0;
-      access_tap <= 5'd0;
+      access_clear_tap <= '0;
+      access_tap <= '0;
       access_conj <= 1'b0;
       access_write <= 1'b0;
       access_data <= 32'd0;
@@ -204,17 +206,21 @@ module pcc_tap_access
           end
         end
 
-        // Wait for the registered macro output
+        // Wait for the bank's own capture register, then select
         READ_ADDRESS: begin
           state <= READ_MACRO;
         end
 
         READ_MACRO: begin
+          state <= READ_SELECT;
+        end
+
+        READ_SELECT: begin
           state <= READ_DATA;
         end
 
         READ_DATA: begin
-          core_rdata <= access_stale ? 32'd0 : bank_rdata[access_bank];
+          core_rdata <= access_stale ? 32'd0 : read_data;
           core_done <= 1'b1;
           state <= RELEASE;
         end
@@ -229,6 +235,14 @@ module pcc_tap_access
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Select the bank a cycle after its capture register. The banks stand far apart
+  // along the south row, so the wires to the select get a cycle of their own.
+  always_ff @(posedge clk) begin
+    if (state == READ_SELECT) begin
+      read_data <= bank_rdata[access_bank];
     end
   end
 
@@ -256,13 +270,13 @@ module pcc_tap_access
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (lms_hit[b]) begin
-        bank_addr[b] <= {4'd0, b[0] ? lms1_word : lms0_word};
+        bank_addr[b] <= 8'(b[0] ? lms1_word : lms0_word);
         bank_din[b] <= b[0] ? lms1_data : lms0_data;
       end else if (sweep_launch) begin
-        bank_addr[b] <= {4'd0, sweep_word};
+        bank_addr[b] <= 8'(sweep_word);
         bank_din[b] <= 32'd0;
       end else begin
-        bank_addr[b] <= {4'd0, access_word};
+        bank_addr[b] <= 8'(access_word);
         bank_din[b] <= access_data;
       end
     end

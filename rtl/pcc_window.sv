@@ -17,8 +17,8 @@ module pcc_window
   input  logic [1:0]         shift_count,
 
   // Read multiplexers
-  input  logic [4:0]         select_even,
-  input  logic [4:0]         select_odd,
+  input  logic [TAP_BITS-1:0] select_even,
+  input  logic [TAP_BITS-1:0] select_odd,
   output logic signed [12:0] even_i,
   output logic signed [12:0] even_q,
   output logic signed [12:0] odd_i,
@@ -77,10 +77,10 @@ module pcc_window
 
   // Register the multiplexer outputs beside the captured taps
   always_ff @(posedge clk) begin
-    even_i <= entry_i[{1'b0, select_even}];
-    even_q <= entry_q[{1'b0, select_even}];
-    odd_i <= entry_i[{1'b0, select_odd}];
-    odd_q <= entry_q[{1'b0, select_odd}];
+    even_i <= entry_i[select_even];
+    even_q <= entry_q[select_even];
+    odd_i <= entry_i[select_odd];
+    odd_q <= entry_q[select_odd];
     last_i <= entry_i[WINDOW - 1];
     last_q <= entry_q[WINDOW - 1];
   end

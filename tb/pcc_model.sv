@@ -4,11 +4,11 @@
 
 package pcc_model_pkg;
 
-  localparam int TAPS = 32;
+  localparam int TAPS = 24;
   localparam int WINDOW = TAPS + 1;
   localparam int LINE = 2048;
   localparam int DELAY_MIN = 4;
-  localparam int DELAY_MAX = 2014;
+  localparam int DELAY_MAX = 2022;
   localparam int LATENCY = 9;
 
   // register offsets
@@ -277,6 +277,8 @@ package pcc_model_pkg;
 
     int moves_later;
     int moves_earlier;
+    int base_wraps_later;
+    int base_wraps_earlier;
     int adapting_slots;
 
     function new();
@@ -342,6 +344,8 @@ package pcc_model_pkg;
       snaps.delete();
       moves_later = 0;
       moves_earlier = 0;
+      base_wraps_later = 0;
+      base_wraps_earlier = 0;
       adapting_slots = 0;
       take_snapshot(cycle);
     endfunction
@@ -399,6 +403,8 @@ package pcc_model_pkg;
       c.snaps = snaps;
       c.moves_later = moves_later;
       c.moves_earlier = moves_earlier;
+      c.base_wraps_later = base_wraps_later;
+      c.base_wraps_earlier = base_wraps_earlier;
       c.adapting_slots = adapting_slots;
       return c;
     endfunction
@@ -550,6 +556,7 @@ package pcc_model_pkg;
         end
       if (move > 0) begin
         delay++;
+        if (base == TAPS - 1) base_wraps_later++;
         base = (base + 1) % TAPS;
         stale_h[phys(TAPS - 1)] = 1;
         stale_g[phys(TAPS - 1)] = 1;
@@ -557,6 +564,7 @@ package pcc_model_pkg;
       end else if (move < 0) begin
         delay--;
         r += 2;
+        if (base == 0) base_wraps_earlier++;
         base = (base + TAPS - 1) % TAPS;
         stale_h[phys(0)] = 1;
         stale_g[phys(0)] = 1;

@@ -967,7 +967,7 @@ module pcc_tb;
     noise_amp = 3;
     configure(40, 11, doppler, C_EN | C_ADAPT);
     resume_streams();
-    passthrough_power(70, p0);
+    passthrough_power(40 + WINDOW, p0);
     note($sformatf("pass-through power %.1f", p0));
     wait_outputs(3);
     for (int n = 0; n < 4; n++) begin
@@ -993,7 +993,7 @@ module pcc_tb;
     doppler = 32'h0002_1111;
     configure(24, 11, doppler, C_EN | C_ADAPT);
     resume_streams();
-    passthrough_power(50, p0);
+    passthrough_power(24 + WINDOW, p0);
     wait_outputs(250);
 
     note("tap reads during full-rate adaptation");
@@ -1029,7 +1029,7 @@ module pcc_tb;
     core_rst_n = 0;
     pclk_cycles(6);
     tap_read(1, 7, value);
-    tap_read(0, 31, value);
+    tap_read(0, TAPS - 1, value);
     #(200.0);
     core_rst_n = 1;
     core_cycles(80);
@@ -1051,12 +1051,12 @@ module pcc_tb;
     load_taps(0, 14000);
     load_taps(1, 14000);
     resume_streams();
-    wait_outputs(37 + 1030);
+    wait_outputs(4 + WINDOW + 1030);
 
     note("full-scale reference, CONJ_TX = 1, phase step -1");
     configure(4, 12, 32'hFFBF_ECA9, C_EN | C_CONJ);
     load_taps(1, 30000);
-    wait_outputs(37 + 1030);
+    wait_outputs(4 + WINDOW + 1030);
 
     note("full-scale adaptation, STEP.SHIFT 0 and 31");
     pause_streams();
@@ -1086,7 +1086,7 @@ module pcc_tb;
     doppler = 32'h0001_9999;
     configure(24, 11, doppler, C_EN | C_ADAPT);
     resume_streams();
-    passthrough_power(50, p0);
+    passthrough_power(24 + WINDOW, p0);
     wait_outputs(600);
     expect_residual(200, p0, 30.0, "before the core reset");
 
@@ -1094,7 +1094,7 @@ module pcc_tb;
     core_cycles(rnd_range(0, 15));
     #(3.1);
     core_reset(200.0);
-    wait_outputs(24 + 33);
+    wait_outputs(24 + WINDOW);
     expect_delay(24, "after the core reset");
     wait_outputs(500);
     expect_residual(200, p0, 30.0, "re-converged after the core reset");
@@ -1132,7 +1132,7 @@ module pcc_tb;
     tap_read(0, 0, value);
     core_cycles(80);
     read_all_taps();
-    wait_outputs(24 + 33 + 300);
+    wait_outputs(24 + WINDOW + 300);
     expect_residual(200, p0, 10.0, "after the short resets");
 
     note("APB reset alone in mid-traffic");
@@ -1171,7 +1171,7 @@ module pcc_tb;
     wait_outputs(40);
     expect_sticky(S_RUNNING, 0, "after the APB reset");
     configure(24, 11, doppler, C_EN | C_ADAPT);
-    wait_outputs(24 + 33 + 400);
+    wait_outputs(24 + WINDOW + 400);
     expect_residual(200, p0, 30.0, "after the APB reset");
 
     note("both resets together in mid-traffic");
@@ -1179,7 +1179,7 @@ module pcc_tb;
     cfg_check_all();
     expect_delay(0, "after both resets");
     configure(24, 11, doppler, C_EN | C_ADAPT);
-    wait_outputs(24 + 33 + 100);
+    wait_outputs(24 + WINDOW + 100);
   endtask
 
   // R5 and review case 2: stalls and gaps
@@ -1190,7 +1190,7 @@ module pcc_tb;
     doppler = 32'h0003_1234;
     configure(20, 11, doppler, C_EN | C_ADAPT);
     resume_streams();
-    passthrough_power(45, p0);
+    passthrough_power(20 + WINDOW, p0);
     wait_outputs(650);
     expect_residual(150, p0, 30.0, "before the stalls");
     expect_sticky(S_GAP, 0, "before the stalls");
@@ -1200,7 +1200,7 @@ module pcc_tb;
     wait_outputs(14);
     expect_sticky(S_GAP, 1, "after the reference stall");
     expect_sticky(S_RUNNING, 0, "during gap recovery");
-    wait_outputs(20 + 33);
+    wait_outputs(20 + WINDOW);
     expect_residual(150, p0, 30.0, "after the reference stall");
     status_clear(32'h1 << S_GAP);
     expect_sticky(S_GAP, 0, "GAP cleared");
@@ -1210,20 +1210,20 @@ module pcc_tb;
     rx_skip = 10;
     wait_outputs(2);
     expect_sticky(S_GAP, 1, "after the received stall");
-    wait_outputs(20 + 33);
+    wait_outputs(20 + WINDOW);
     expect_residual(150, p0, 30.0, "after the received stall");
     status_clear(32'h1 << S_GAP);
 
     note("received gap of 30 samples at D = 120");
     echo_delay = 120;
     configure(120, 11, doppler, C_EN | C_ADAPT);
-    wait_outputs(120 + 33 + 100);
+    wait_outputs(120 + WINDOW + 100);
     expect_residual(100, p0, 30.0, "at D = 120");
     rx_skip = 30;
     wait_outputs(2);
     expect_sticky(S_GAP, 1, "after the 30-sample gap");
     expect_delay(120, "after the 30-sample gap");
-    wait_outputs(120 + 33);
+    wait_outputs(120 + WINDOW);
     expect_residual(150, p0, 30.0, "after the 30-sample gap");
   endtask
 
@@ -1239,7 +1239,7 @@ module pcc_tb;
     doppler = 32'h0000_7777;
     configure(20, 11, doppler, C_EN | C_ADAPT);
     resume_streams();
-    passthrough_power(45, p0);
+    passthrough_power(20 + WINDOW, p0);
     wait_outputs(300);
 
     note("tap write and CLEAR while adapting");
@@ -1283,7 +1283,7 @@ module pcc_tb;
     cfg_write_held(A_CTRL, C_EN | C_ADAPT | C_DLL);
     wait_outputs(200);
 
-    note("halt with DLL_EN, load 32 taps with late energy");
+    note("halt with DLL_EN, load the direct taps with late energy");
     cfg_write_held(A_CTRL, C_EN | C_DLL);
     wait_drained();
     delay_read(d_halt);
@@ -1316,17 +1316,18 @@ module pcc_tb;
     int seen;
     int d_start;
     int moves;
+    int wraps;
     longint balance;
     bit [31:0] value;
     clear_echo();
-    echo_re[14] = 0.12;
-    echo_im[14] = 0.05;
-    echo_re[15] = 0.30;
-    echo_im[15] = -0.10;
-    echo_re[16] = 0.28;
-    echo_im[16] = 0.12;
-    echo_re[17] = 0.10;
-    echo_im[17] = -0.06;
+    echo_re[TAPS / 2 - 2] = 0.12;
+    echo_im[TAPS / 2 - 2] = 0.05;
+    echo_re[TAPS / 2 - 1] = 0.30;
+    echo_im[TAPS / 2 - 1] = -0.10;
+    echo_re[TAPS / 2] = 0.28;
+    echo_im[TAPS / 2] = 0.12;
+    echo_re[TAPS / 2 + 1] = 0.10;
+    echo_im[TAPS / 2 + 1] = -0.06;
     echo_delay = 40;
     doppler = 32'h0002_2222;
     cfg_write(A_DLL_GAIN, 12);
@@ -1334,7 +1335,7 @@ module pcc_tb;
     cfg_write(A_DLL_DWELL, 48);
     configure(40, 11, doppler, C_EN | C_ADAPT);
     resume_streams();
-    passthrough_power(70, p0);
+    passthrough_power(40 + WINDOW, p0);
     wait_outputs(300);
     cfg_write_held(A_CTRL, C_EN | C_ADAPT | C_DLL);
 
@@ -1424,17 +1425,35 @@ module pcc_tb;
     for (int n = 0; n < 200 && model.first().moves_earlier == moves; n++) wait_outputs(1);
     if (model.first().moves_earlier == moves) fail("no earlier move with the integrator at its lower limit");
 
-    // Halt right after the move, so that one branch keeps its wrapped tap
-    // unwritten, and read it over APB
-    cfg_write(A_CTRL, C_EN | C_DLL);
+    // Halt before the strobe after the move, so that the update at the
+    // move writes one branch only and the other keeps its wrapped tap
+    cfg_write_held(A_CTRL, C_EN | C_DLL);
     wait_drained();
     delay_read(seen);
     note($sformatf("DELAY %0d after %0d earlier moves", seen, model.first().moves_earlier - moves));
-    tap_read(0, 0, value);
-    note($sformatf("direct tap 0 reads %08h", value));
-    tap_read(1, 0, value);
-    note($sformatf("conjugate tap 0 reads %08h", value));
+    read_wrapped_tap(0, "after an earlier move");
     read_all_taps();
+
+    // Each load of late energy gives a few later moves before the moved
+    // taps balance, so reload until the base wraps from the top to 0
+    note($sformatf("later moves until the tap base wraps round, base now %0d", model.first().base));
+    cfg_write_held(A_DLL_THRESHOLD, 1000);
+    wraps = model.first().base_wraps_later;
+    for (int load = 0; load < 8 && model.first().base_wraps_later == wraps; load++) begin
+      cfg_write_held(A_CTRL, C_EN | C_DLL);
+      wait_drained();
+      load_half_taps(1, 3000, 3000, balance);
+      cfg_write_held(A_CTRL, C_EN | C_ADAPT | C_DLL);
+      for (int n = 0; n < 40 && model.first().base_wraps_later == wraps; n++) wait_outputs(1);
+    end
+    if (model.first().base_wraps_later == wraps) fail("the tap base never wrapped round on a later move");
+    cfg_write_held(A_CTRL, C_EN | C_DLL);
+    wait_drained();
+    delay_read(seen);
+    note($sformatf("DELAY %0d, tap base %0d", seen, model.first().base));
+    read_wrapped_tap(TAPS - 1, "after a later move");
+    read_all_taps();
+    cfg_write_held(A_DLL_THRESHOLD, 32'h7FFF_FFFF);
     cfg_write_held(A_CTRL, C_EN | C_ADAPT | C_DLL);
 
     // Run for more than 4096 reference samples after the start, twice
@@ -1442,6 +1461,22 @@ module pcc_tb;
     note("long run since the start");
     while (model.first().w - model.first().w_start < 4200) wait_outputs(50);
     delay_read(seen);
+    note($sformatf("tap base wrapped %0d times on later moves and %0d times on earlier moves",
+                   model.first().base_wraps_later, model.first().base_wraps_earlier));
+    if (model.first().base_wraps_earlier == 0) fail("the tap base never wrapped round on an earlier move");
+  endtask
+
+  // Read logical tap k of both branches after a move. At least one branch
+  // must still read it as zero, else the read proves nothing.
+  task automatic read_wrapped_tap(int k, string what);
+    bit [31:0] direct_value;
+    bit [31:0] conj_value;
+    int p = model.first().phys(k);
+    bit stale = model.first().stale_h[p] || model.first().stale_g[p];
+    tap_read(0, k, direct_value);
+    tap_read(1, k, conj_value);
+    note($sformatf("%s: tap %0d reads %08h direct and %08h conjugate", what, k, direct_value, conj_value));
+    if (!stale) fail($sformatf("%s: tap %0d reads as zero in neither branch", what, k));
   endtask
 
   // Load one half of the direct taps with magnitudes from lo to hi and zero
@@ -1571,7 +1606,7 @@ module pcc_tb;
       configure(d0, rnd_range(9, 13), doppler, ctrl);
       note($sformatf("iteration %0d: D0 %0d CTRL %h", iteration, d0, ctrl));
       resume_streams();
-      wait_outputs(d0 + 33 + rnd_range(20, 120));
+      wait_outputs(d0 + WINDOW + rnd_range(20, 120));
       for (int n = 0; n < 12; n++) begin
         case (rnd_range(0, 9))
           0: tap_read(rnd()[0], rnd_range(0, TAPS - 1), value);
@@ -1622,7 +1657,7 @@ module pcc_tb;
     doppler = 0;
     configure(20, 11, 0, C_EN | C_ADAPT);
     resume_streams();
-    passthrough_power(45, p0);
+    passthrough_power(20 + WINDOW, p0);
     wait_outputs(700);
     measure_begin();
     wait_outputs(200);
@@ -1656,7 +1691,7 @@ module pcc_tb;
     if (!taken) fail("CLEAR refused");
     cfg_write(A_CTRL, C_EN | C_ADAPT | C_CONJ);
     resume_streams();
-    passthrough_power(45, p0);
+    passthrough_power(20 + WINDOW, p0);
     wait_outputs(700);
     expect_residual(200, p0, 100.0, "modulator image");
   endtask
@@ -1682,9 +1717,9 @@ module pcc_tb;
     cfg_write(A_DLL_DWELL, 32'hFFFF_FFFF);
     cfg_check_all();
     cfg_write(A_INIT_DELAY, 32'hFFFF_FFFF);
-    cfg_write(A_INIT_DELAY, 2014);
+    cfg_write(A_INIT_DELAY, DELAY_MAX);
     cfg_check(A_INIT_DELAY);
-    cfg_write(A_INIT_DELAY, 2015);
+    cfg_write(A_INIT_DELAY, DELAY_MAX + 1);
     cfg_write(A_INIT_DELAY, 3);
     cfg_write(A_INIT_DELAY, 4);
     cfg_check(A_INIT_DELAY);
@@ -1710,6 +1745,17 @@ module pcc_tb;
     expect_error(1, 12'h006, 32'h1, "unaligned write");
     expect_error(0, 12'h103, 0, "unaligned tap read");
     cfg_check_all();
+
+    // The tap blocks keep 32 words each, of which the last eight are
+    // unmapped. A write there must leave every tap as it was.
+    note("addresses above the last tap of each branch");
+    for (int k = TAPS; k < 32; k++) begin
+      expect_error(0, tap_addr(0, k), 0, "read above the direct taps");
+      expect_error(1, tap_addr(0, k), 32'h1357_2468, "write above the direct taps");
+      expect_error(0, tap_addr(1, k), 0, "read above the conjugate taps");
+      expect_error(1, tap_addr(1, k), 32'h2468_1357, "write above the conjugate taps");
+    end
+    read_all_taps();
     reg_read(A_COMMAND, value);
     if (last_err) fail("COMMAND read answered with an error");
     expect_delay(0, "after the error answers");
@@ -1746,7 +1792,7 @@ module pcc_tb;
     echo_re[2] = 0.2;
     echo_delay = 10;
     resume_streams();
-    wait_outputs(10 + 33 + 150);
+    wait_outputs(10 + WINDOW + 150);
     delay_read(seen);
     note($sformatf("DELAY %0d, %0d earlier moves", seen, model.first().moves_earlier));
     wait_outputs(200);
@@ -1755,20 +1801,20 @@ module pcc_tb;
     status_clear(32'h8);
     expect_sticky(S_DELAY_LIMIT, 0, "after W1C");
 
-    note("delay limit at D = 2014");
+    note($sformatf("delay limit at D = %0d", DELAY_MAX));
     cfg_write_held(A_CTRL, C_EN);
     wait_drained();
     clear_command(taken);
     clear_echo();
-    echo_re[29] = 0.4;
-    echo_re[30] = 0.3;
-    echo_delay = 2013;
+    echo_re[TAPS - 3] = 0.4;
+    echo_re[TAPS - 2] = 0.3;
+    echo_delay = DELAY_MAX - 1;
     ref_mode = 0;
     rx_mode = 0;
-    configure(2013, 11, 0, C_EN | C_ADAPT | C_DLL);
-    wait_outputs(2013 + 33 + 150);
+    configure(DELAY_MAX - 1, 11, 0, C_EN | C_ADAPT | C_DLL);
+    wait_outputs(DELAY_MAX - 1 + WINDOW + 150);
     expect_sticky(S_DELAY_LIMIT, 1, "at the upper limit");
-    expect_delay(2014, "at the upper limit");
+    expect_delay(DELAY_MAX, "at the upper limit");
   endtask
 
   // ------------------------------------------------------------------
