@@ -23,7 +23,7 @@ KIT_FILES := $(wildcard $(KIT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_
   $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre)
 RTL = $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); \
   print(" ".join(os.path.join(os.path.dirname(sys.argv[1]), f) for f in d["files"]))' $(DESIGN_JSON))
-COMMON := flow/settings.tcl flow/load.tcl flow/reports.tcl scripts/utilization.tcl
+COMMON := flow/settings.tcl flow/load.tcl flow/layer_rc.tcl flow/reports.tcl scripts/utilization.tcl
 CONSTRAINTS := constraints/pcc_common.tcl constraints/pcc_flow.sdc
 
 .PHONY: setup synth floorplan scan global_place place image chains cts global_route detail_route fill eco \

@@ -14,6 +14,16 @@ set end_iteration [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 detailed_route -output_drc $folder/drc.rpt -droute_end_iter $end_iteration -verbose 1
 
+# Repair antennas on the routed wires and route the repaired nets again, up to three
+# rounds. The SRAM inputs count, since their run-time LEF copies carry a gate area.
+set antenna_rounds 0
+while {$antenna_rounds < 3 && [check_antennas] > 0} {
+  incr antenna_rounds
+  puts "8_route: antenna repair round $antenna_rounds"
+  repair_antennas $diode_cell -ratio_margin 10
+  detailed_route -output_drc $folder/drc.rpt -droute_end_iter $end_iteration -verbose 1
+}
+
 # Count the remaining violations and antennas
 set markers 0
 if {[file exists $folder/drc.rpt]} {

@@ -55,7 +55,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
-repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 5 -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 0 -max_passes 5 -skip_buffer_removal
 
 # Legalize new and resized cells only
 set locked {}
@@ -106,9 +106,54 @@ foreach net [$block getNets] {
 puts "eco: [dict size $moved] new, resized or moved cells, $changed nets to route again"
 global_route -end_incremental
 
-# Route the changes and repair antennas on them
+# Route the changes. The router can stop with DRT-1231 on a pin of an unchanged cell
+# beside a new one, whose old wire then blocks the pin's access: unroute the nets of
+# the pins it names, from this stage's log, and route again.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-detailed_route -output_drc $folder/drc.rpt -droute_end_iter 30 -verbose 1
+set stage_log $design_dir/logs/eco.log
+set attempt 0
+while {[catch {detailed_route -output_drc $folder/drc.rpt -droute_end_iter 30 -verbose 1} message]} {
+  incr attempt
+  if {![string match "*DRT-1231*" $message] || $attempt > 3 || ![file exists $stage_log]} {
+    error "eco: detailed routing failed: $message"
+  }
+  set blocked {}
+  foreach line [read_lines $stage_log] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend blocked [string map {\\ ""} $pin]
+    }
+  }
+  set blocked [lsort -unique $blocked]
+  set unrouted 0
+  global_route -start_incremental
+  foreach pin $blocked {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 names $pin, which is not in the design"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+      }
+    }
+  }
+  global_route -end_incremental
+  puts "eco: DRT-1231 on [llength $blocked] pins ([join $blocked {, }]), $unrouted nets unrouted, routing again"
+}
+
+# Repair antennas on the routed changes
+set antenna_rounds 0
+while {$antenna_rounds < 3 && [check_antennas] > 0} {
+  incr antenna_rounds
+  puts "eco: antenna repair round $antenna_rounds"
+  repair_antennas $diode_cell -ratio_margin 10
+  detailed_route -output_drc $folder/drc.rpt -droute_end_iter 30 -verbose 1
+}
 tee -quiet -file $folder/antennas.txt "check_antennas -verbose"
 
 # Fill again

@@ -157,9 +157,43 @@ foreach row [$block getRows] {
 puts "floorplan: removed $removed row pieces above the delay line"
 
 # Keep the south channel under the tap banks free of rows, so that it is all routing:
-# it carries each bank's port 0 data, from the engines at the centre to the far bank
+# it carries each bank's port 0 data, from the engines at the centre to the far bank.
+# Rows stay only under each bank's dout0 pins, for the registers that capture them.
 set pair_spans [list [list [expr {$west_x - $macro_halo}] [expr {$west_x + 2 * $bank_width + $macro_channel + $macro_halo}]] \
                      [list [expr {$east_x - $macro_halo}] [expr {$east_x + 2 * $bank_width + $macro_channel + $macro_halo}]]]
+set capture_margin 12.0
+set capture_spans {}
+foreach bank $ordered_banks {
+  set left 1e30
+  set right -1e30
+  foreach iterm [$bank getITerms] {
+    if {![string match "dout0*" [[$iterm getMTerm] getName]]} continue
+    set left [expr {min($left, [[$iterm getBBox] xMin] / double($scale))}]
+    set right [expr {max($right, [[$iterm getBBox] xMax] / double($scale))}]
+  }
+  if {$left > $right} {
+    error "floorplan: [$bank getName] has no dout0 pins"
+  }
+  lappend capture_spans [list [expr {$left - $capture_margin}] [expr {$right + $capture_margin}]]
+}
+set cut_spans {}
+foreach span $pair_spans {
+  set pieces [list $span]
+  foreach keep $capture_spans {
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece left right
+      if {[lindex $keep 0] > $left} {
+        lappend kept [list $left [expr {min($right, [lindex $keep 0])}]]
+      }
+      if {[lindex $keep 1] < $right} {
+        lappend kept [list [expr {max($left, [lindex $keep 1])}] $right]
+      }
+    }
+    set pieces $kept
+  }
+  lappend cut_spans {*}$pieces
+}
 set south_channel_top [to_dbu [expr {$south_y - $macro_halo}]]
 set split 0
 foreach row [$block getRows] {
@@ -167,7 +201,7 @@ foreach row [$block getRows] {
   if {[$box yMax] > $south_channel_top} continue
   set site_dbu [[$row getSite] getWidth]
   set pieces [list [list [$box xMin] [$box xMax]]]
-  foreach span $pair_spans {
+  foreach span $cut_spans {
     set cut_left [to_dbu [lindex $span 0]]
     set cut_right [to_dbu [lindex $span 1]]
     set kept {}
@@ -225,6 +259,14 @@ foreach pair $channels {
   $blockage setSoft
 }
 puts "floorplan: soft blockages over [llength $channels] channels"
+
+# Keep the placer out of the capture rows under the tap banks too; the place stage puts
+# the capture registers there
+foreach span $capture_spans {
+  set blockage [odb::dbBlockage_create $block [to_dbu [lindex $span 0]] 0 [to_dbu [lindex $span 1]] $south_channel_top]
+  $blockage setSoft
+}
+puts "floorplan: capture rows under [llength $capture_spans] tap banks, [join [lmap span $capture_spans {format %.1f-%.1f {*}$span}] {, }] um"
 
 # Pins: APB, clocks and scan on the west edge, the reference at the channel between
 # the second and third delay-line macros, the streams at the centre of the south edge

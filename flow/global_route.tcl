@@ -53,12 +53,26 @@ set_global_routing_layer_adjustment met4 0.05
 # Bound the overflow iterations (about a minute each here) and go on with any overflow
 # left, so that the detailed router shows where it lands
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -congestion_iterations 15 -congestion_report_file $folder/congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations 15 -congestion_report_file $folder/congestion_before_repair.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+puts "global_route: before repair\n[corner_slacks]"
 
-# Leave antennas to be counted here and after detailed routing. Diode repair at this
-# stage (5 rounds, ratio margin 30) put in 587 jumpers and 3,731 diodes, moved 53,800
-# cells to legalize them and spent over half an hour rerouting without ending; one round
-# with a margin of 10 still put in 3,016 diodes and did not end either.
+# Repair slew, load and hold with the routed estimate, legalize, and route the whole
+# block again. Setup is left to the clock tree stage's margin and to the ECO stage:
+# repair_timing -setup with these parasitics ran 30 minutes without ending a pass.
+# Incremental routing of the repaired nets did not end either: with overflow left, it
+# kept ripping up the nets near each congested cell (endIncremental, getCongestionNets).
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -congestion_iterations 15 -congestion_report_file $folder/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+
+# Leave antennas to the detailed routing stage, which repairs the nets that its wires
+# break. Diode repair here (5 rounds, ratio margin 30) put in 587 jumpers and 3,731
+# diodes on estimated wires, moved 53,800 cells to legalize them and spent over half an
+# hour rerouting without ending.
 check_placement -verbose
 global_connect
 

@@ -25,7 +25,7 @@ proc read_physical_views {} {
 # Read the timing views for each corner
 proc read_timing_views {} {
   global corners sram_masters tech_dir
-  # The SRAMs have one typical view, read at both corners
+  # The SRAMs have one typical view, read at every corner
   suppress_message STA 1140
   define_corners {*}[dict keys $corners]
   dict for {corner name} $corners {
@@ -38,8 +38,9 @@ proc read_timing_views {} {
 
 # Apply the estimation and repair settings once a design is loaded
 proc apply_flow_settings {} {
-  global tech_dir min_routing_layer max_routing_layer
-  source $tech_dir/rc.tcl
+  global repo_dir tech_dir min_routing_layer max_routing_layer
+  # Estimate wires with the per-layer RC fitted to this block's routed parasitics
+  source $repo_dir/flow/layer_rc.tcl
   set_dont_use [read_lines $tech_dir/dont_use.txt]
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 }

@@ -18,8 +18,9 @@ set tech_dir $build_dir/tech
 set design_dir $build_dir/$design_name
 set repo_dir [file normalize [file dirname [info script]]/..]
 
-# Corners: the flow repairs at the slow and fast corners and reports at the slow one
-set corners {slow ss_100C_1v60 fast ff_n40C_1v95}
+# Corners: the flow repairs at the three sign-off corners and reports at the slow one. Hold
+# missed by 0.126 ns at the typical corner when only the slow and fast ones were repaired.
+set corners {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 set report_corner slow
 
 # Constraints read by the flow (scan ports free, see the constraints folder)
@@ -46,8 +47,14 @@ set pin_layer_vertical met2
 # Placement
 set place_density 0.60
 set timing_driven_overflow {50}
-# Repair to a margin that the clock tree and routing are expected to take back
-set setup_margin 0.1
+# Repair setup to a margin that the next stages take back (specification, Stage margins).
+# Global routing repairs no setup, so the clock tree stage's margin covers routing.
+set place_setup_margin 0.3
+set cts_setup_margin 0.6
+set eco_setup_margin 0.1
+# Keep slew and load below the limits by a margin (percent) that routing takes back
+set slew_margin 20
+set cap_margin 20
 
 # Clock tree and repair after it
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

@@ -34,8 +34,10 @@ read_slang -D SYNTHESIS --top $top --compat vcs --ignore-assertions --threads $t
 setattr -unset init
 hierarchy -check -top $top
 
-# Generic synthesis, flat, with Booth multipliers and no ABC pass yet
-synth -flatten -top $top -booth -noabc -run begin:fine
+# Generic synthesis, flat, with Booth multipliers and no ABC pass yet. Registers stay
+# apart from memory read ports (-nordff), so that every RTL register has its own flop:
+# merged into the ports, 786 of them no longer matched the RTL one to one.
+synth -flatten -top $top -booth -noabc -nordff -run begin:fine
 opt -fast -full
 memory_map
 opt -full
@@ -45,7 +47,7 @@ opt -full
 # final adders as ripple chains.
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
 opt -fast
-synth -flatten -top $top -noabc -run fine:check
+synth -flatten -top $top -noabc -nordff -run fine:check
 opt_clean -purge
 
 # Name flip-flops after the registers they hold
