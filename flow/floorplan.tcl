@@ -295,7 +295,9 @@ set_voltage_domain -name CORE -power VPWR -ground VGND
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 50.0 -offset 25.0
-add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 50.0 -offset 20.0 -extend_to_boundary
+# The first two met5 straps (VPWR at 6 um, VGND at 31 um) both cross the capture rows
+# under the tap banks, whose met4 straps reach no other met5 strap
+add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 50.0 -offset 6.0 -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary -voltage_domains CORE

@@ -65,7 +65,9 @@ puts "global_route: before repair\n[corner_slacks]"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+# Allow long moves: a wire buffer put in the south channel, far from the capture rows,
+# found no site within the default reach (DPL-0036)
+detailed_placement -max_displacement {2000 400}
 global_route -congestion_iterations 15 -congestion_report_file $folder/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 
