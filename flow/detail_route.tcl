@@ -14,10 +14,13 @@ set end_iteration [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 detailed_route -output_drc $folder/drc.rpt -droute_end_iter $end_iteration -verbose 1
 
-# Repair antennas on the routed wires and route the repaired nets again, up to three
-# rounds. The SRAM inputs count, since their run-time LEF copies carry a gate area.
+# Repair antennas on the routed wires and route the repaired nets again. The SRAM inputs
+# count, since their run-time LEF copies carry a gate area. Each round costs about as
+# much as the first routing (the router began again at 42,000 markers after diodes on
+# 688 nets), so ANTENNA_ROUNDS bounds it, one round unless set.
+set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 1}]
 set antenna_rounds 0
-while {$antenna_rounds < 3 && [check_antennas] > 0} {
+while {$antenna_rounds < $antenna_limit && [check_antennas] > 0} {
   incr antenna_rounds
   puts "8_route: antenna repair round $antenna_rounds"
   repair_antennas $diode_cell -ratio_margin 10
