@@ -37,7 +37,7 @@ if {[file exists $folder/drc.rpt]} {
   }
 }
 tee -quiet -file $folder/antennas.txt "check_antennas -verbose"
-set antenna_lines [lsearch -all -inline -regexp [read_lines $folder/antennas.txt] {(?i)violat}]
+set antenna_lines [lsearch -all -inline -regexp [read_lines $folder/antennas.txt] {ANT-000[12]}]
 write_text_file $folder/violations.txt "drc markers $markers\n[join $antenna_lines \n]"
 puts "8_route: drc markers $markers"
 puts "8_route: [join $antenna_lines "\n8_route: "]"

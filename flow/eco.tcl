@@ -146,9 +146,10 @@ while {[catch {detailed_route -output_drc $folder/drc.rpt -droute_end_iter 30 -v
   puts "eco: DRT-1231 on [llength $blocked] pins ([join $blocked {, }]), $unrouted nets unrouted, routing again"
 }
 
-# Repair antennas on the routed changes
+# Repair antennas on the routed changes, as many rounds as the detailed routing stage
+set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 1}]
 set antenna_rounds 0
-while {$antenna_rounds < 3 && [check_antennas] > 0} {
+while {$antenna_rounds < $antenna_limit && [check_antennas] > 0} {
   incr antenna_rounds
   puts "eco: antenna repair round $antenna_rounds"
   repair_antennas $diode_cell -ratio_margin 10
