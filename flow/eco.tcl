@@ -27,11 +27,11 @@ if {$signoff_spef} {
   }
   puts "eco: parasitics from $spef_dir"
 } else {
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $design_dir/10_eco_before.spef
-  read_spef $design_dir/10_eco_before.spef
-  puts "eco: no sign-off parasitics for this database, extracted with [file tail $rcx_rules]"
+  # Extraction in this session would leave wires that the router then rejects
+  # (DRT-1010, non-orthogonal wire), so read the routing stage's own extraction, which
+  # fill leaves valid
+  read_spef $design_dir/8_route.spef
+  puts "eco: no sign-off parasitics for this database, read the routing stage's 8_route.spef"
 }
 puts "eco: before\n[corner_slacks]"
 report_check_types -max_slew -max_capacitance -violators > $folder/electrical_before.txt
