@@ -490,13 +490,28 @@ total, hierarchy kept                  45,324  44,682
 Floorplan
 ---------
 
-The outline is 3:1. The core is sized from the synthesized cell area, grown by
-1.35 for scan, repair and the clock trees, at 45% utilization, where utilization
-is the area of the placed standard cells, taps included and fill and decap left
-out, over the core area outside the macros and their 10 um keep-outs. The die
-equals the core, so that straps and pins end on the block edge. With the present
-netlist the core is 3229.2 um by 1077.1 um (3.478 mm2). The outline is fixed at
-RTL freeze.
+The outline is 3:1. The core is sized from the synthesized cell area, grown for
+scan, repair, the clock trees and the taps, at 45% utilization, where
+utilization is the area of the placed standard cells, taps included and fill and
+decap left out, over the core area outside the macros and their 10 um
+keep-outs. The die equals the core, so that straps and pins end on the block
+edge.
+
+The growth was measured on the T = 24 layout (run record 'T = 24 and the first
+closure pass'): 452,778 um2 after synthesis became 622,468 um2 when routed, a
+factor of 1.375. The frozen netlist counts 44,119 cells and 451,999.8 um2, so
+the free area is 451,999.8 x 1.375 / 0.45 = 1,381,110 um2. With the macros and
+their keep-outs (2,062,358 um2) the core area is 3,443,468 um2, and at 3:1, on
+the 0.46 um site and the 2.72 um row:
+
+=================  ==============
+Die width          3214.48 um
+Die height         1071.68 um
+Die area           3.445 mm2
+=================  ==============
+
+The layout of that run used the growth of 1.35 assumed before it, which gave
+3203.90 um by 1068.96 um (0.8% less area).
 
 =====================  =====================================================
 Region                 Contents

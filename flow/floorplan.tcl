@@ -5,7 +5,7 @@ source [file dirname [info script]]/reports.tcl
 
 # Outline targets
 set aspect_ratio 3.0
-set routed_area_growth 1.35
+set routed_area_growth 1.375
 set north_edge_gap 10.0
 set south_edge_gap 40.0
 set macro_channel 60.0

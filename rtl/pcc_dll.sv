@@ -33,7 +33,6 @@ module pcc_dll (
 );
 
   logic               adapting;
-  logic               prev_adapting;
   logic               enabled;
   logic               parity;
   logic [5:0]         gain;
@@ -54,12 +53,10 @@ module pcc_dll (
   logic signed [37:0] balance;
   logic               energy_clk;
   logic               energy_enable;
-  logic [3:0]         last_delay;
+  logic [4:0]         last_delay;
   logic signed [37:0] scaled;
   logic signed [31:0] integrator;
   logic [15:0]        dwell;
-  logic signed [31:0] base_integrator;
-  logic [15:0]        base_dwell;
   logic signed [38:0] integrator_sum;
   logic signed [31:0] integrator_new;
   logic [15:0]        dwell_new;
@@ -71,6 +68,7 @@ module pcc_dll (
   /* verilator lint_on UNUSEDSIGNAL */
   logic               above;
   logic               below;
+  logic               dwell_reached;
   logic               fire;
 
   // Square one half of a tap word, in two parts that the next stage adds. The square
@@ -109,7 +107,6 @@ module pcc_dll (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       adapting <= 1'b0;
-      prev_adapting <= 1'b0;
       enabled <= 1'b0;
       parity <= 1'b0;
       gain <= 6'd0;
@@ -117,7 +114,6 @@ module pcc_dll (
       dwell_min <= 16'd0;
     end else if (param_load) begin
       adapting <= slot_adapting;
-      prev_adapting <= slot_prev_adapting;
       enabled <= slot_dll_en;
       parity <= slot_parity;
       gain <= slot_dll_gain;
@@ -187,9 +183,9 @@ module pcc_dll (
   // Follow the last tap through the pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_delay <= 4'd0;
+      last_delay <= 5'd0;
     end else begin
-      last_delay <= {last_delay[2:0], capture_valid & capture_last};
+      last_delay <= {last_delay[3:0], capture_valid & capture_last};
     end
   end
 
@@ -199,24 +195,31 @@ module pcc_dll (
     end
   end
 
-  // Integrate, count the dwell and decide
-  assign base_integrator = prev_adapting ? integrator : 32'sd0;
-  assign base_dwell = prev_adapting ? dwell : 16'd0;
-  assign integrator_sum = 39'(base_integrator) + 39'(scaled);
+  // Integrate and count the dwell
+  assign integrator_sum = 39'(integrator) + 39'(scaled);
   assign integrator_new = (integrator_sum > 39'sd2147483647) ? 32'sh7FFF_FFFF
                         : (integrator_sum < -39'sd2147483648) ? 32'sh8000_0000
                         : integrator_sum[31:0];
-  assign dwell_new = (base_dwell == 16'hFFFF) ? base_dwell : base_dwell + 16'd1;
+  assign dwell_new = (dwell == 16'hFFFF) ? dwell : dwell + 16'd1;
 
   // Compare the unsaturated sum beside the saturation to keep one adder in the path.
   // A sum saturated high stays above the threshold unless the threshold is the largest value.
   assign limit = 40'(signed'({1'b0, threshold}));
-  assign above_sum = 40'(base_integrator) + 40'(scaled) - limit - 40'sd1;
-  assign below_sum = 40'(base_integrator) + 40'(scaled) + limit;
-  assign above = ~above_sum[39] & (threshold != 31'h7FFF_FFFF);
-  assign below = below_sum[39];
-  assign fire = (above | below) & (dwell_new >= dwell_min);
+  assign above_sum = 40'(integrator) + 40'(scaled) - limit - 40'sd1;
+  assign below_sum = 40'(integrator) + 40'(scaled) + limit;
 
+  // Register the decision and apply it a cycle later. The request still reaches the
+  // sequencer three cycles before it takes the read count for strobe j+2 (cycle 8 of slot j+1).
+  always_ff @(posedge clk) begin
+    above <= ~above_sum[39] & (threshold != 31'h7FFF_FFFF);
+    below <= below_sum[39];
+    dwell_reached <= (dwell_new >= dwell_min);
+  end
+
+  assign fire = (above | below) & dwell_reached;
+
+  // Restart I and dwell as the settings of a slot after a halt are taken, ahead of its
+  // update, so that neither the decision nor the update needs a select.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       integrator <= 32'sd0;
@@ -226,11 +229,11 @@ module pcc_dll (
       move_parity <= 1'b0;
     end else begin
       move_request <= 1'b0;
-      if (last_delay[3] & adapting) begin
-        if (!enabled) begin
-          integrator <= base_integrator;
-          dwell <= base_dwell;
-        end else if (fire) begin
+      if (param_load & slot_adapting & !slot_prev_adapting) begin
+        integrator <= 32'sd0;
+        dwell <= 16'd0;
+      end else if (last_delay[4] & adapting & enabled) begin
+        if (fire) begin
           integrator <= 32'sd0;
           dwell <= 16'd0;
           move_request <= 1'b1;
