@@ -561,21 +561,27 @@ Stage margins
 -------------
 
 Each stage repairs setup to its own margin, which must cover what the design
-loses before the next stage repairs it. The losses below are the fall of the
-worst ``core_clk`` setup slack at ss_100C_1v60 from each stage to the next, as
-measured on this block in the run record 'First layout'. The first stage times
-with ideal clocks, the next with propagated clocks, then with global-route
+loses before the next stage repairs it. Global routing repairs slew, load and
+hold but not setup (its repair with global-route parasitics did not end a pass
+in 30 minutes), so the clock tree stage's margin must cover global and detailed
+routing, and the ECO stage repairs the routed design to 0.1 ns with extracted
+parasitics. The losses below are the fall of the worst ``core_clk`` setup slack
+at ss_100C_1v60 from each stage to the next, as measured on the T = 24 layout
+(run record 'T = 24 and the first closure pass'). The first stage times with
+ideal clocks, the next with propagated clocks, then with global-route
 estimates, with extracted parasitics, and last with the sign-off command's own
-extraction at maximum RC. The margins are those
-that the flow carries now. Placement and the clock tree lose more than their
-margins, so ``make margins`` fails until the flow carries the measured losses.
+extraction at maximum RC, after the ECO stage.
 
 ==============  ============  =====================================
 Stage           Setup margin  Measured loss to the next stage
 ==============  ============  =====================================
-placement       0.10 ns       0.631 ns (+0.108 to -0.523)
-clock tree      0.10 ns       0.995 ns (-0.523 to -1.518)
-global route    0.00 ns       -0.342 ns, a gain (-1.518 to -1.176)
-detailed route  0.00 ns       0.760 ns (-1.176 to -1.936)
+placement       0.30 ns       0.310 ns (+0.158 to -0.152)
+clock tree      0.60 ns       1.552 ns (-0.152 to -1.704)
+global route    0.00 ns       -0.571 ns, a gain (-1.704 to -1.133)
+detailed route  0.00 ns       -0.549 ns, a gain with the ECO stage (-1.133 to -0.584)
 sign-off        0.00 ns       none, the slack is final
 ==============  ============  =====================================
+
+Placement loses 0.01 ns more than its margin and the clock tree stage 0.95 ns
+more. The worst path at global route (-1.70 ns) was the delay-lock loop's
+decision, which the frozen RTL registers. ``make margins`` fails until the margins cover the losses.

@@ -14,7 +14,8 @@ Run                 Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Over
 01-first-placement  beb105a  detailed place  -2.698    -117.0    -          -         -      116,717  0.846 mm2
 02-booth-mapping    b56a9f7  detailed place  -4.691    -1089.5   -          -         -      41,850   0.616 mm2
 03-adder-mapping    35bec55  detailed place  +0.008    0.0       -          -         -      45,115   0.613 mm2
-04-first-layout     this     GDS, sign-off   -1.936    -24.7     -0.126     68        2,607  45,115   0.642 mm2
+04-first-layout     17dec2d  GDS, sign-off   -1.936    -24.7     -0.126     68        2,607  45,115   0.642 mm2
+05-t24-closure-pass f90da7d  GDS, sign-off   -0.584    -16.9     met        35        0      44,394   0.623 mm2
 ==================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 
 Cells are counted after synthesis; cell area is the placed standard-cell area

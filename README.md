@@ -3,7 +3,7 @@ Komarom-PCC
 
 Komarom-PCC is the paired-carrier interference canceller of a satellite terminal
 modem. It removes the terminal's own uplink echo from the shared-frequency
-downlink with a widely linear filter (a direct and a conjugate branch of 32
+downlink with a widely linear filter (a direct and a conjugate branch of 24
 complex taps each) that adapts by partial-update complex LMS, after a residual
 delay line, a Doppler derotator and a delay-lock loop. It is one flat sky130hd
 block, `pcc`, with eight SRAM macros, an 80 MHz core clock and a 50 MHz APB
@@ -11,7 +11,7 @@ clock.
 
 ![Routed layout](runs/images/routed.png)
 
-The picture shows the routed design of run 04: the delay-line macros along the
+The picture shows the routed design of run 05: the delay-line macros along the
 north edge, the tap banks along the south edge with the routing channel below
 them, and the logic in the band between the rows and in the centre of the south
 row.
@@ -19,49 +19,60 @@ row.
 Status
 ------
 
-The design is not signed off. The RTL, bench and placement meet their targets;
-the first full pass through clock trees, routing and GDS has run, and its
-sign-off run shows what is still open.
+The design is not signed off. RTL freeze is declared at commit 57c676a: after
+it, an RTL change needs a reason from a report, a review or a failing test. The
+outline derived from the frozen netlist is 3214.48 um by 1071.68 um (3.445 mm2,
+specification, Floorplan); the flow builds it, but no layout of the frozen RTL
+has been made yet.
 
-The figures below come from the commit that adds `runs/04-first-layout.rst` (RTL of commit 35bec55, which the
-later commits leave unchanged). Bench, coverage and mutant figures are from the
-sign-off run of lock, design, bench, coverage and mutants on commit 7005442;
-placement from run 03; layout from run 04 (`runs/04-first-layout.rst`). Timing
-is at ss_100C_1v60 with 5% OCV and the clock uncertainties.
+The layout figures below come from run 05 (`runs/05-t24-closure-pass.rst`), on
+the RTL of commit 35f8e33, which differs from the frozen RTL only in the
+delay-lock loop's decision register, and the flow of commit f90da7d (outline
+3203.90 um by 1068.96 um, from the growth assumed before the run). Bench,
+coverage and mutant figures are from the sign-off run of run 05 on that RTL; on
+the frozen RTL the bench passes, with coverage 99.3% of lines and branches and
+mutants 27 of 30 and 18 of 20. Timing is at ss_100C_1v60 with 5% OCV and the
+clock uncertainties.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| core_clk, placed, ideal clocks | WNS -0.63 ns or better | +0.008 ns (run 03), +0.108 ns (run 04) | met |
-| core_clk after the clock tree | 12.5 ns | WNS -0.523 ns, 17 endpoints | open |
-| core_clk, routed, extracted | 12.5 ns | sign-off -1.936 ns, 89 endpoints (flow's own extraction -1.176 ns) | open |
-| pclk | 20 ns | +0.242 ns routed, flow's own extraction | met |
-| Hold, both corners, after the clock tree | no violation | slow +0.199 ns, fast +0.036 ns | met before routing |
-| Cells after synthesis | about 36,000 | 45,115 | open: T = 24 not yet made |
-| Utilization (cells over core outside macros and keep-outs) | 45% routed | 45.3% routed (run 04) | met |
-| Outline | 3:1 | core 3229.2 x 1077.1 um | fixed at RTL freeze |
-| Global-route overflow | none | 68 | open |
-| Detailed-route violations | none | 2,607 markers after 4 of 15 passes | open |
-| Antenna violations | none | 833 nets after global routing | open: not repaired |
+| core_clk, placed, ideal clocks | WNS -0.63 ns or better | +0.158 ns (run 05) | met |
+| core_clk after the clock tree | 12.5 ns, 0.6 ns margin | WNS -0.152 ns, 1 endpoint | open |
+| core_clk, routed, sign-off extraction after the ECO stage | 12.5 ns | -0.584 ns, 133 endpoints | open |
+| pclk, sign-off | 20 ns | met (run 05) | met |
+| Hold, every corner, sign-off | no violation | met at ss, tt and ff, both modes | met |
+| Cells after synthesis | about 36,000 | 44,394 at T = 24 (44,119 frozen) | open: planned size corrected to about 44,500 |
+| Utilization (cells over core outside macros and keep-outs) | 45% routed | 45.7% routed (run 05) | met |
+| Outline | 3:1, from the frozen netlist | 3214.48 x 1071.68 um derived; run 05 at 3203.90 x 1068.96 um | derived |
+| Global-route overflow | none | 35 | open |
+| Detailed-route violations | none | 0 markers; sign-off finds 1 short | open |
+| Antenna violations | none | 686 nets (run without repair rounds); 688 to 60 in one round | open |
 | Sample interval | 16 cycles | 16.00 (`workload`) | met |
-| Taps per branch | 24 to 40 | 32 | met |
+| Taps per branch | 24 to 40 | 24 | met |
 | Latency, received to cancelled | at most 20 cycles | 9 | met |
 | Bench | every run passes | 11 of 11 runs | met |
 | Coverage | 90% of lines and branches | 99.3% lines, 99.3% branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 checks passed; rtl, routing, antenna, drc, lvs, slack, clocks and electrical fail (crossings and sdc failed on configuration, fixed since) | open |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (27, 18 on the frozen RTL) | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed; clocks fails (clock-pin slew at tt); rtl, routing, antenna, drc, lvs, slack and electrical open | open |
 
-What is closed: the specification, interface and review table; the bit-exact
-model and the eleven-run bench, which passes with coverage and mutants in CI;
-the RTL at full size; the constraints for both modes; synthesis and placement
-timing; the flow from synthesis to GDS with its own checks.
+What is closed: the specification, interface and review table; T = 24 by the
+size rule, with the planned size corrected; the bit-exact model and the
+eleven-run bench, which passes with coverage and mutants in CI; the RTL, frozen;
+the constraints for both modes; placement timing; the flow from synthesis to
+GDS, with slew, load and hold repair at all three corners, antenna repair after
+routing and an ECO stage; the project's own checks, each seen to fail on a
+damaged input.
 
-What is open: the cell count (the specification's size rule calls for T = 24);
-setup after the clock tree, where the clock-gate subtrees are not balanced
-against the ungated registers (about 3 ns of insertion-delay spread); antenna
-repair; the rest of the sign-off run's misses, each listed in
-`signoff/pending`; the per-layer RC from this block's parasitics, which is
-generated but not yet read by the flow; RTL freeze and the outline derived from
-it.
+What is open, each with its figure in `signoff/pending`: setup after routing
+(-0.584 ns); slew and load at 77 pins, mostly behind a wire buffer that
+legalization moved far from its net; clock-pin slew at the typical corner
+(164.9 ps against 150 ps at 9 pins); antennas, whose repair works but costs a
+full routing per round; one short at an input pin; the same short in LVS, and 19 npc.2 markers at tie cells; the rtl check,
+where registers of the LMS hold pipelines do not map one to one; global-route
+overflow of 35; the stage margins, which do not yet cover the measured losses;
+the correlation check, not run on this layout; and the cell count, 23% above
+the requirements' 36,000 at the lowest T the architecture accepts. No layout of
+the frozen RTL has been made yet.
 
 Documents
 ---------
@@ -86,7 +97,10 @@ Building
 
 `build/` holds every result. Make it a link to a folder outside the checkout if
 you want results to survive a new checkout. A stage is redone when the content
-of its inputs changes. `THREADS` sets the thread count (default 4).
+of its inputs changes. `THREADS` sets the thread count (default 4), and
+`ANTENNA_ROUNDS` the rounds of antenna repair after detailed routing and in the
+ECO stage (default 1; each round routes again, about half an hour at 10
+threads).
 
 | Target | Result |
 |---|---|
