@@ -32,7 +32,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -apply_ndr none -dont_use_dummy_load
 
-# Hang each SRAM clock pin on the nearest leaf net of its own clock's tree
+# Drive each SRAM clock pin by a buffer of its own beside the pin, a sibling of the
+# nearest leaf buffer of its clock's tree (on that leaf's parent net), so that the SRAM
+# is clocked at the registers' level. Hung on a leaf net itself, a pin 400 um from the
+# leaf driver gave the leaf's registers 164.9 ps of clock slew at typical, over the
+# specification's 150 ps (run 05).
 proc leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -74,13 +78,30 @@ foreach clock [lsort -unique [lmap entry $sram_clocks {lindex $entry 2}]] {
       set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
       set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
       if {$distance < $best_distance} {
-        set best $net
+        set best $driver
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    puts [format "cts: %s/%s on %s, driver %.0f um away" [$inst getName] [[$iterm getMTerm] getName] \
-      [$best getName] [expr {$best_distance / double($scale)}]]
+    if {$best eq ""} {
+      error "cts: no leaf of $clock for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set sibling [$best getInst]
+    set parent [[$sibling findITerm A] getNet]
+    set pin_name [[$iterm getMTerm] getName]
+    set buffer [odb::dbInst_create $block [$sibling getMaster] [$inst getName]_${pin_name}_buffer]
+    set pin_net [odb::dbNet_create $block [$inst getName]_${pin_name}]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $pin_net
+    $iterm connect $pin_net
+    # Beside the pin, outside the macro's edge: the legalizer takes it to the nearest row
+    set macro [$inst getBBox]
+    set bx [expr {max([$macro xMin] - 10 * $scale, min($x, [$macro xMax] + 2 * $scale))}]
+    set by [expr {max([$macro yMin] - 10 * $scale, min($y, [$macro yMax] + 2 * $scale))}]
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s/%s by %s on %s, beside the leaf driver %.0f um away" [$inst getName] $pin_name \
+      [$buffer getName] [$parent getName] [expr {$best_distance / double($scale)}]]
   }
 }
 

@@ -50,12 +50,22 @@ foreach inst [$block getInsts] {
   dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew, capacitance, hold and the worst setup paths
+# Repair slew, capacitance, hold and setup with the routed parasitics. Setup is repaired
+# by sizing and pin swaps on every failing endpoint: a net that a buffer splits has no
+# parasitics left in this session, so a repair by buffering would be timed without its wire.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 0 -max_passes 5 -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 20 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# The new nets have no routed parasitics: check slew and load again with every net
+# estimated from placement. In run 05 a wire buffer put in here drove 1,366 um of
+# wire with a clkbuf_1 (5.5 ns of slew at ss), timed as if it had no wire.
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -violators > $folder/electrical_estimated.txt
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Legalize new and resized cells only
 set locked {}

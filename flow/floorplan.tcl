@@ -280,7 +280,19 @@ set_io_pin_constraint -pin_names $west_pins -region left:*
 set_io_pin_constraint -pin_names $north_pins -region [format "top:%.2f-%.2f" $channel_left $channel_right]
 set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" \
   [expr {$centre_left + $macro_halo}] [expr {$centre_right - $macro_halo}]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+# Keep pins off the met4 straps on the south and north edges: each strap's via stack to
+# the edge row's met1 rail has met2 and met3 pads at the edge, and a south pin placed on
+# one (rx_q[0] at 1624.4 um) shorted to VGND in run 05
+set strap_pitch 50.0
+set strap_offset 25.0
+set strap_excludes {}
+for {set x $strap_offset} {$x < $core_width} {set x [expr {$x + $strap_pitch}]} {
+  foreach edge {bottom top} {
+    lappend strap_excludes -exclude [format "%s:%.2f-%.2f" $edge [expr {max(0.0, $x - 3.0)}] [expr {$x + 3.0}]]
+  }
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks \
+  {*}$strap_excludes
 
 # Power grid: met1 rails, met4 straps over the logic, met5 straps across the block and
 # over the macros, whose met4 rings join them. Only met5 reaches the block edge as pins.
@@ -294,7 +306,7 @@ global_connect
 set_voltage_domain -name CORE -power VPWR -ground VGND
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 50.0 -offset 25.0
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch $strap_pitch -offset $strap_offset
 # The first two met5 straps (VPWR at 6 um, VGND at 31 um) both cross the capture rows
 # under the tap banks, whose met4 straps reach no other met5 strap
 add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 50.0 -offset 6.0 -starts_with POWER -extend_to_boundary

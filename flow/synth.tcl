@@ -34,6 +34,16 @@ read_slang -D SYNTHESIS --top $top --compat vcs --ignore-assertions --threads $t
 setattr -unset init
 hierarchy -check -top $top
 
+# Map register arrays to flip-flops word by word first. The design's memories are the
+# SRAM macros, so every array left is a register pipeline or file; left to the generic
+# memory passes, the LMS engines' hold pipelines were merged into wide words (six
+# 32-bit taps in one 192-bit word), and their flops no longer carried the RTL names.
+yosys proc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
 # Generic synthesis, flat, with Booth multipliers and no ABC pass yet. Registers stay
 # apart from memory read ports (-nordff), so that every RTL register has its own flop:
 # merged into the ports, 786 of them no longer matched the RTL one to one.

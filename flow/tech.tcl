@@ -72,7 +72,7 @@ foreach master $sram_masters {
 }
 
 # Derive the don't-use list from the slow Liberty
-set rule "lpflow_* probe* dlygate* dlymetal* clkdlybuf4s*, and drive 0 or 1 cells whose output\
+set rule "lpflow_* probe* dlygate* dlymetal* clkdlybuf4s* and2_0, and drive 0 or 1 cells whose output\
 function reads three or more inputs and is neither one product nor one sum of literals"
 puts "tech: don't-use rule: $rule"
 read_liberty $tech_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -95,6 +95,10 @@ foreach cell [lsort [lmap lib_cell [get_lib_cells */*] {get_name $lib_cell}]] {
     set reason "power-domain or probe cell"
   } elseif {[regexp {^(dlygate|dlymetal|clkdlybuf4s)} $short]} {
     set reason "delay cell"
+  } elseif {$short eq "and2_0"} {
+    # Its nitride poly cut reaches its west edge: every npc.2 marker of the sign-off
+    # DRC on the layout of run 05 (19 of them) was an and2_0 abutting a decap or buffer.
+    set reason "npc spacing to its west neighbour"
   } elseif {[regexp {_([01])$} $short]} {
     set ports [[lindex [get_lib_cells */$cell] 0] liberty_port_iterator]
     set functions {}
