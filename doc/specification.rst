@@ -499,19 +499,21 @@ edge.
 
 The growth was measured on the T = 24 layout (run record 'T = 24 and the first
 closure pass'): 452,778 um2 after synthesis became 622,468 um2 when routed, a
-factor of 1.375. The frozen netlist counts 44,119 cells and 451,999.8 um2, so
-the free area is 451,999.8 x 1.375 / 0.45 = 1,381,110 um2. With the macros and
-their keep-outs (2,062,358 um2) the core area is 3,443,468 um2, and at 3:1, on
-the 0.46 um site and the 2.72 um row:
+factor of 1.375. The frozen RTL, as the flow synthesizes it since register
+arrays keep their names and and2_0 is not used, counts 44,076 cells and
+455,964.8 um2, so the free area is 455,964.8 x 1.375 / 0.45 = 1,393,226 um2.
+With the macros and their keep-outs (2,062,358 um2) the core area is
+3,455,584 um2, and at 3:1, on the 0.46 um site and the 2.72 um row:
 
 =================  ==============
-Die width          3214.48 um
-Die height         1071.68 um
-Die area           3.445 mm2
+Die width          3220.00 um
+Die height         1074.40 um
+Die area           3.460 mm2
 =================  ==============
 
-The layout of that run used the growth of 1.35 assumed before it, which gave
-3203.90 um by 1068.96 um (0.8% less area).
+The same RTL synthesized before those two changes (44,119 cells, 451,999.8 um2)
+gave 3214.48 um by 1071.68 um. The layout of the run that measured the growth
+used the growth of 1.35 assumed before it, which gave 3203.90 um by 1068.96 um.
 
 =====================  =====================================================
 Region                 Contents

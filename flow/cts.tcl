@@ -73,6 +73,8 @@ foreach clock [lsort -unique [lmap entry $sram_clocks {lindex $entry 2}]] {
     set best_distance 1e30
     foreach leaf $leaves {
       lassign $leaf net driver
+      # Only a leaf buffer has a parent net to hang a sibling on, not a clock gate
+      if {![regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} continue
       set box [[$driver getInst] getBBox]
       set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
       set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -82,13 +84,18 @@ foreach clock [lsort -unique [lmap entry $sram_clocks {lindex $entry 2}]] {
         set best_distance $distance
       }
     }
-    if {$best eq ""} {
-      error "cts: no leaf of $clock for [$inst getName]/[[$iterm getMTerm] getName]"
+    if {$best ne ""} {
+      set parent [[[$best getInst] findITerm A] getNet]
+      set master [[$best getInst] getMaster]
+    } else {
+      # A clock with no tree of its own (a gated clock whose only loads were SRAM clock
+      # pins): the buffer hangs on the clock net itself
+      set parent [$block findNet $clock]
+      set master [[ord::get_db] findMaster $clock_root_buffer]
+      set best_distance 0
     }
-    set sibling [$best getInst]
-    set parent [[$sibling findITerm A] getNet]
     set pin_name [[$iterm getMTerm] getName]
-    set buffer [odb::dbInst_create $block [$sibling getMaster] [$inst getName]_${pin_name}_buffer]
+    set buffer [odb::dbInst_create $block $master [$inst getName]_${pin_name}_buffer]
     set pin_net [odb::dbNet_create $block [$inst getName]_${pin_name}]
     $pin_net setSigType CLOCK
     [$buffer findITerm A] connect $parent
@@ -100,7 +107,7 @@ foreach clock [lsort -unique [lmap entry $sram_clocks {lindex $entry 2}]] {
     set by [expr {max([$macro yMin] - 10 * $scale, min($y, [$macro yMax] + 2 * $scale))}]
     $buffer setLocation $bx $by
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s/%s by %s on %s, beside the leaf driver %.0f um away" [$inst getName] $pin_name \
+    puts [format "cts: %s/%s by %s on %s, nearest leaf driver %.0f um away" [$inst getName] $pin_name \
       [$buffer getName] [$parent getName] [expr {$best_distance / double($scale)}]]
   }
 }
