@@ -50,3 +50,45 @@ proc read_flow_constraints {} {
   global flow_sdc
   read_sdc $flow_sdc
 }
+
+# Put each SRAM read capture register, and any buffer ahead of it, just outside the
+# keep-out at its data pin, and return them. A dout pin drives at most 27.6 fF, and the
+# placer left these registers beside the logic they feed, up to 1 mm away.
+proc pull_capture_registers {block} {
+  global macro_halo
+  set scale [$block getDbUnitsPerMicron]
+  set pulled {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^dout[01]} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      if {[$pin yMax] - [$macro yMin] < [$macro yMax] - [$pin yMin]} {
+        set y [expr {[$macro yMin] - round(($macro_halo + 3.0) * $scale)}]
+      } else {
+        set y [expr {[$macro yMax] + round(($macro_halo + 1.0) * $scale)}]
+      }
+      set pending [list [$iterm getNet]]
+      while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach sink [$net getITerms] {
+          if {![$sink isInputSignal]} continue
+          set cell [$sink getInst]
+          set master [[$cell getMaster] getName]
+          if {[regexp {__buf_} $master]} {
+            lappend pending [[$cell findITerm X] getNet]
+          } elseif {![regexp {__s?e?df} $master] || [[$sink getMTerm] getName] ne "D"} {
+            continue
+          }
+          $cell setLocation $x $y
+          $cell setPlacementStatus PLACED
+          lappend pulled $cell
+        }
+      }
+    }
+  }
+  return $pulled
+}
