@@ -130,7 +130,7 @@ while {[catch {detailed_route -output_drc $folder/drc.rpt -droute_end_iter 30 -v
   set blocked {}
   foreach line [read_lines $stage_log] {
     if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      lappend blocked [string map {\\ ""} $pin]
+      lappend blocked $pin
     }
   }
   set blocked [lsort -unique $blocked]
@@ -138,7 +138,12 @@ while {[catch {detailed_route -output_drc $folder/drc.rpt -droute_end_iter 30 -v
   global_route -start_incremental
   foreach pin $blocked {
     set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    # The log escapes brackets as the database names do; try the name as written, then bare
+    set inst_name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "eco: DRT-1231 names $pin, which is not in the design"
     }
