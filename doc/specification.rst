@@ -466,7 +466,9 @@ were split for timing. The table below gives the count by unit, from a
 synthesis that keeps the hierarchy (44,682 cells in all). Since T cannot go
 below 24, the planned size of 36,000 cells is corrected to about 44,500 cells.
 Synthesis keeps every RTL register apart from the memory read ports, so that
-each has its own flip-flop.
+each has its own flip-flop. The frozen RTL, synthesized with register arrays
+mapped word by word and without and2_0, counts 44,076 cells (run record 'The
+frozen RTL on the derived outline'), 22% above 36,000.
 
 =====================================  ======  ======
 Unit                                   T = 32  T = 24
@@ -568,22 +570,26 @@ hold but not setup (its repair with global-route parasitics did not end a pass
 in 30 minutes), so the clock tree stage's margin must cover global and detailed
 routing, and the ECO stage repairs the routed design to 0.1 ns with extracted
 parasitics. The losses below are the fall of the worst ``core_clk`` setup slack
-at ss_100C_1v60 from each stage to the next, as measured on the T = 24 layout
-(run record 'T = 24 and the first closure pass'). The first stage times with
-ideal clocks, the next with propagated clocks, then with global-route
-estimates, with extracted parasitics, and last with the sign-off command's own
-extraction at maximum RC, after the ECO stage.
+at ss_100C_1v60 from each stage to the next, as measured on the layout of the
+frozen RTL (run record 'The frozen RTL on the derived outline'). The first
+stage times with ideal clocks, the next with propagated clocks, then with
+global-route estimates, with extracted parasitics, and last with the sign-off
+command's own extraction at maximum RC. That layout's sign-off read the routed
+database without the ECO stage, whose routing did not end.
 
 ==============  ============  =====================================
 Stage           Setup margin  Measured loss to the next stage
 ==============  ============  =====================================
-placement       0.30 ns       0.310 ns (+0.158 to -0.152)
-clock tree      0.60 ns       1.552 ns (-0.152 to -1.704)
-global route    0.00 ns       -0.571 ns, a gain (-1.704 to -1.133)
-detailed route  0.00 ns       -0.549 ns, a gain with the ECO stage (-1.133 to -0.584)
+placement       0.30 ns       -0.061 ns, a gain (+0.140 to +0.201)
+clock tree      0.60 ns       1.106 ns (+0.201 to -0.905)
+global route    0.00 ns       -0.417 ns, a gain (-0.905 to -0.488)
+detailed route  0.00 ns       0.371 ns without the ECO stage (-0.488 to -0.859)
 sign-off        0.00 ns       none, the slack is final
 ==============  ============  =====================================
 
-Placement loses 0.01 ns more than its margin and the clock tree stage 0.95 ns
-more. The worst path at global route (-1.70 ns) was the delay-lock loop's
-decision, which the frozen RTL registers. ``make margins`` fails until the margins cover the losses.
+The clock tree stage's margin falls 0.51 ns short of the loss to global
+routing. Most of that loss is the estimate's own: on the same layout the
+global-route estimate of the 500 worst paths is 5.6% above extraction on
+average, and the global routes are 27% longer than the detailed ones. The
+detailed routing stage's loss is the ECO stage's to repair. ``make margins``
+fails until the margins cover the losses.

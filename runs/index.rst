@@ -6,7 +6,8 @@ the diagnosis and what followed. Timing is at ss_100C_1v60 with the flow
 constraints, OCV derates and uncertainty, before any clock tree (ideal clocks),
 except for a run that reached sign-off, whose figures are the sign-off run's
 (setup and TNS at ss_100C_1v60 in func mode, the worst hold over the corners).
-Overflow is the global router's, DRC the detailed router's markers.
+Overflow is the global router's, DRC the detailed router's markers. Run 06
+(``06-frozen-rtl``) was signed off without its ECO stage, which did not end.
 
 ==================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 Run                 Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cells    Cell area
@@ -16,6 +17,7 @@ Run                 Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Over
 03-adder-mapping    35bec55  detailed place  +0.008    0.0       -          -         -      45,115   0.613 mm2
 04-first-layout     17dec2d  GDS, sign-off   -1.936    -24.7     -0.126     68        2,607  45,115   0.642 mm2
 05-t24-closure-pass f90da7d  GDS, sign-off   -0.584    -16.9     met        35        0      44,394   0.623 mm2
+06-frozen-rtl       f64d527  GDS, sign-off   -0.859    -5.1      met        2         0      44,076   0.617 mm2
 ==================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 
 Cells are counted after synthesis; cell area is the placed standard-cell area

@@ -11,68 +11,69 @@ clock.
 
 ![Routed layout](runs/images/routed.png)
 
-The picture shows the routed design of run 05: the delay-line macros along the
-north edge, the tap banks along the south edge with the routing channel below
-them, and the logic in the band between the rows and in the centre of the south
-row.
+The picture shows the routed design of run 06, the frozen RTL on the derived
+outline: the delay-line macros along the north edge, the tap banks along the
+south edge with the routing channel below them, and the logic in the band
+between the rows and in the centre of the south row.
 
 Status
 ------
 
 The design is not signed off. RTL freeze is declared at commit 57c676a: after
 it, an RTL change needs a reason from a report, a review or a failing test. The
-outline derived from the frozen netlist is 3214.48 um by 1071.68 um (3.445 mm2,
-specification, Floorplan); the flow builds it, but no layout of the frozen RTL
-has been made yet.
+outline derived from the frozen netlist, as the flow now synthesizes it, is
+3220.00 um by 1074.40 um (3.460 mm2, specification, Floorplan).
 
-The layout figures below come from run 05 (`runs/05-t24-closure-pass.rst`), on
-the RTL of commit 35f8e33, which differs from the frozen RTL only in the
-delay-lock loop's decision register, and the flow of commit f90da7d (outline
-3203.90 um by 1068.96 um, from the growth assumed before the run). Bench,
-coverage and mutant figures are from the sign-off run of run 05 on that RTL; on
-the frozen RTL the bench passes, with coverage 99.3% of lines and branches and
-mutants 27 of 30 and 18 of 20. Timing is at ss_100C_1v60 with 5% OCV and the
-clock uncertainties.
+The layout figures below come from run 06 (`runs/06-frozen-rtl.rst`):
+the frozen RTL on that outline, with the flow of commit f64d527, routed and
+filled. Its ECO stage did not end in the time (its routing, after a DRT-1231
+stop, did not converge), so the final views were written from the filled
+database (`FINAL_FROM=9_fill`) and the sign-off run read those. Bench,
+coverage and mutant figures are from that sign-off run. Timing is at
+ss_100C_1v60 with 5% OCV and the clock uncertainties.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| core_clk, placed, ideal clocks | WNS -0.63 ns or better | +0.158 ns (run 05) | met |
-| core_clk after the clock tree | 12.5 ns, 0.6 ns margin | WNS -0.152 ns, 1 endpoint | open |
-| core_clk, routed, sign-off extraction after the ECO stage | 12.5 ns | -0.584 ns, 133 endpoints | open |
-| pclk, sign-off | 20 ns | met (run 05) | met |
-| Hold, every corner, sign-off | no violation | met at ss, tt and ff, both modes | met |
-| Cells after synthesis | about 36,000 | 44,394 at T = 24 (44,119 frozen) | open: planned size corrected to about 44,500 |
-| Utilization (cells over core outside macros and keep-outs) | 45% routed | 45.7% routed (run 05) | met |
-| Outline | 3:1, from the frozen netlist | 3214.48 x 1071.68 um derived; run 05 at 3203.90 x 1068.96 um | derived |
-| Global-route overflow | none | 35 | open |
-| Detailed-route violations | none | 0 markers; sign-off finds 1 short | open |
-| Antenna violations | none | 686 nets (run without repair rounds); 688 to 60 in one round | open |
+| core_clk, placed, ideal clocks | WNS -0.63 ns or better | +0.140 ns (run 06) | met |
+| core_clk after the clock tree | 12.5 ns, 0.6 ns margin | +0.201 ns, no endpoint fails | met, margin not reached |
+| core_clk, routed, sign-off extraction | 12.5 ns | -0.859 ns, 36 endpoints, without the ECO stage | open |
+| pclk, sign-off | 20 ns | met | met |
+| Hold, every corner, sign-off | no violation | met at ss, tt and ff, both modes (+0.032 ns) | met |
+| Cells after synthesis | about 36,000 | 44,076 (frozen RTL) | open: planned size corrected to about 44,500 |
+| Utilization (cells over core outside macros and keep-outs) | 45% routed | 44.2% routed | met |
+| Outline | 3:1, from the frozen netlist | 3220.00 x 1074.40 um | met |
+| Global-route overflow | none | 2, at the tap banks' top edge | open |
+| Detailed-route violations | none | 0 markers; sign-off routing and LVS find no short | met |
+| DRC (the kit's deck) | clean | clean; density not checked | met |
+| Antenna violations | none | 24 nets after two repair rounds | open |
+| Clock-pin slew at typical | at most 150 ps | passes | met |
 | Sample interval | 16 cycles | 16.00 (`workload`) | met |
 | Taps per branch | 24 to 40 | 24 | met |
 | Latency, received to cancelled | at most 20 cycles | 9 | met |
 | Bench | every run passes | 11 of 11 runs | met |
 | Coverage | 90% of lines and branches | 99.3% lines, 99.3% branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (27, 18 on the frozen RTL) | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed; clocks fails (clock-pin slew at tt); rtl, routing, antenna, drc, lvs, slack and electrical open | open |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed; rtl, antenna, slack and electrical open; routing, drc, lvs and clocks failed only on stale pending rows | open |
 
 What is closed: the specification, interface and review table; T = 24 by the
 size rule, with the planned size corrected; the bit-exact model and the
 eleven-run bench, which passes with coverage and mutants in CI; the RTL, frozen;
-the constraints for both modes; placement timing; the flow from synthesis to
-GDS, with slew, load and hold repair at all three corners, antenna repair after
-routing and an ECO stage; the project's own checks, each seen to fail on a
-damaged input.
+the constraints for both modes; the outline from the frozen netlist; placement
+and clock-tree timing; hold at every corner; the flow from synthesis to GDS,
+with scan chains, clock trees, slew, load and hold repair at all three corners
+and antenna repair after routing; routing without shorts, LVS and DRC clean;
+clock-pin slew; the project's own checks, each seen to fail on a damaged input.
 
-What is open, each with its figure in `signoff/pending`: setup after routing
-(-0.584 ns); slew and load at 77 pins, mostly behind a wire buffer that
-legalization moved far from its net; clock-pin slew at the typical corner
-(164.9 ps against 150 ps at 9 pins); antennas, whose repair works but costs a
-full routing per round; one short at an input pin; the same short in LVS, and 19 npc.2 markers at tie cells; the rtl check,
-where registers of the LMS hold pipelines do not map one to one; global-route
-overflow of 35; the stage margins, which do not yet cover the measured losses;
-the correlation check, not run on this layout; and the cell count, 23% above
-the requirements' 36,000 at the lowest T the architecture accepts. No layout of
-the frozen RTL has been made yet.
+What is open, each with its figure in `signoff/pending`: the ECO stage, whose
+routing after a DRT-1231 stop did not converge, and with it setup after
+routing (-0.859 ns) and slew and load at 40 and 3 pins at ss, which that
+stage repaired with the routed parasitics but could not route; 24 antenna
+nets; the rtl check, where flip-flops that synthesis merged (the odd LMS
+engine's valid pipeline, the tap banks' read flags) leave the registers they
+enable unmatched; global-route overflow of 2; the stage margins (the clock tree
+stage loses 1.1 ns to global routing against 0.6 ns); the correlation check
+(median error 5.9% against 5%); and the cell count, 22% above the
+requirements' 36,000 at the lowest T the architecture accepts.
 
 Documents
 ---------
@@ -99,8 +100,8 @@ Building
 you want results to survive a new checkout. A stage is redone when the content
 of its inputs changes. `THREADS` sets the thread count (default 4), and
 `ANTENNA_ROUNDS` the rounds of antenna repair after detailed routing and in the
-ECO stage (default 1; each round routes again, about half an hour at 10
-threads).
+ECO stage (default 1; each round routes again, 25 to 45 minutes at 12
+threads). `FINAL_FROM=9_fill` writes the final views without the ECO stage.
 
 | Target | Result |
 |---|---|
@@ -115,7 +116,7 @@ threads).
 | `make fill` | `build/pcc/9_fill.odb` |
 | `make eco` | `build/pcc/10_eco.odb`, timing repair on the routed database |
 | `make final` | `build/pcc/final.odb`, `final.v`, `final.gds` |
-| `make signoff` | the full sign-off run in `build/signoff/full` |
+| `make signoff` | the clock-tree pin slew check at every corner and mode, then the full sign-off run in `build/signoff/full` |
 | `make check-gates` | scan shift through every chain and the four-state reset simulation |
 | `make analysis` | correlation, per-layer RC, stage margins, clock skew and slew |
 | `make ci` | the continuous-integration checks |
@@ -132,4 +133,4 @@ the flow through global placement with its checks on constraints, macros and
 supplies, the floorplan and scan check (and its run on a damaged floorplan,
 which must fail), the four-state reset simulation (and its run on a damaged
 netlist, which must fail) and `signoff run --early` on the placed database.
-`.ci/run` calls it on a clean checkout, in about 35 minutes.
+`.ci/run` calls it on a clean checkout, in about 32 minutes.
