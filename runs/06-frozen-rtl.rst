@@ -150,7 +150,18 @@ The routing short at the south pin, the LVS short, the 19 npc.2 markers and
 the 164.9 ps clock-pin slew of run 05 are gone. Slew and load now fail at ss
 only (run 05: at all three corners).
 
-The checks with stale rows are run again below with the rows removed.
+With those rows removed (this commit's ``signoff/pending``), ``signoff run
+--only routing,lvs,clocks,drc`` with an output folder of its own, on the same
+views, gave::
+
+    PASS  clocks       16 of 16 items passed, 243 s
+    PASS  routing      6 of 6 items passed, 321 s
+    PASS  lvs          11 of 11 items passed, 828 s
+    PASS  drc          3 of 3 items passed, 1594 s
+    SIGNOFF PARTIAL pcc (not signed off): 4 passed
+
+So 24 of the sign-off checks pass on this layout; rtl, antenna, slack and
+electrical are open.
 
 Diagnosis
 ---------

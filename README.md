@@ -53,7 +53,7 @@ ss_100C_1v60 with 5% OCV and the clock uncertainties.
 | Bench | every run passes | 11 of 11 runs | met |
 | Coverage | 90% of lines and branches | 99.3% lines, 99.3% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed; rtl, antenna, slack and electrical open; routing, drc, lvs and clocks failed only on stale pending rows | open |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed; routing, drc, lvs and clocks failed only on run 05's pending rows and pass with them removed (`--only` run); rtl, antenna, slack and electrical open | open |
 
 What is closed: the specification, interface and review table; T = 24 by the
 size rule, with the planned size corrected; the bit-exact model and the
@@ -133,4 +133,4 @@ the flow through global placement with its checks on constraints, macros and
 supplies, the floorplan and scan check (and its run on a damaged floorplan,
 which must fail), the four-state reset simulation (and its run on a damaged
 netlist, which must fail) and `signoff run --early` on the placed database.
-`.ci/run` calls it on a clean checkout, in about 32 minutes.
+`.ci/run` calls it on a clean checkout, in about 30 minutes.
