@@ -12,18 +12,21 @@ set block [ord::get_db_block]
 set folder $design_dir/reports/10_eco
 file mkdir $folder
 
-# Read the sign-off parasitics of each corner when they belong to this database, else extract
+# Read the sign-off parasitics when they belong to this database, else the routing
+# stage's extraction. Sign-off extracts the slow corner with the kit's maximum rules and
+# the fast one with its minimum rules; the typical corner takes the slow corner's.
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "$build_dir/signoff/full/parasitics"}]
+set spef_files [dict create slow $spef_dir/ss_100C_1v60.spef typical $spef_dir/ss_100C_1v60.spef \
+  fast $spef_dir/ff_n40C_1v95.spef]
 set signoff_spef 1
-dict for {corner name} $corners {
-  set spef $spef_dir/$name.spef
+dict for {corner spef} $spef_files {
   if {![file exists $spef] || [file mtime $spef] < [file mtime $design_dir/9_fill.odb]} {
     set signoff_spef 0
   }
 }
 if {$signoff_spef} {
-  dict for {corner name} $corners {
-    read_spef -corner $corner $spef_dir/$name.spef
+  dict for {corner spef} $spef_files {
+    read_spef -corner $corner $spef
   }
   puts "eco: parasitics from $spef_dir"
 } else {
@@ -116,22 +119,36 @@ foreach net [$block getNets] {
 puts "eco: [dict size $moved] new, resized or moved cells, $changed nets to route again"
 global_route -end_incremental
 
-# Route the changes. The router can stop with DRT-1231 on a pin of an unchanged cell
-# beside a new one, whose old wire then blocks the pin's access: unroute the nets of
-# the pins it names, from this stage's log, and route again.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set stage_log $design_dir/logs/eco.log
-set attempt 0
-while {[catch {detailed_route -output_drc $folder/drc.rpt -droute_end_iter 30 -verbose 1} message]} {
-  incr attempt
-  if {![string match "*DRT-1231*" $message] || $attempt > 3 || ![file exists $stage_log]} {
-    error "eco: detailed routing failed: $message"
-  }
+# Route in a fresh process for each attempt. In run 06 the router stopped with DRT-1231
+# on a pin of an unchanged cell beside a new one; routed again in the same session after
+# that error, it began from its own half-done state and rerouted the whole block (53,933
+# markers, not converging). So this session writes the legalized database and each
+# routing step reads it anew: on DRT-1231 the nets of the named cells lose their wires
+# here, the database is written again and the router starts over.
+write_db $design_dir/10_eco_placed.odb
+set openroad_bin [info nameofexecutable]
+set route_script [file dirname [info script]]/eco_route.tcl
+proc run_eco_step {step attempt} {
+  global openroad_bin route_script design_dir env
+  set log $design_dir/logs/eco_${step}_$attempt.log
+  set env(ECO_STEP) $step
+  set failed [catch {exec $openroad_bin -no_splash -exit $route_script >& $log} message]
+  puts "eco: step $step attempt $attempt [expr {$failed ? {failed} : {done}}], log $log"
+  return [list $failed $log]
+}
+set max_attempts 6
+for {set attempt 0} {1} {incr attempt} {
+  lassign [run_eco_step route $attempt] failed log
+  if {!$failed} break
   set blocked {}
-  foreach line [read_lines $stage_log] {
+  foreach line [read_lines $log] {
     if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
       lappend blocked $pin
     }
+  }
+  if {![llength $blocked] || $attempt + 1 >= $max_attempts} {
+    puts [join [lrange [read_lines $log] end-20 end] \n]
+    error "eco: detailed routing failed (attempt $attempt), see $log"
   }
   set blocked [lsort -unique $blocked]
   set unrouted 0
@@ -158,29 +175,28 @@ while {[catch {detailed_route -output_drc $folder/drc.rpt -droute_end_iter 30 -v
     }
   }
   global_route -end_incremental
-  puts "eco: DRT-1231 on [llength $blocked] pins ([join $blocked {, }]), $unrouted nets unrouted, routing again"
+  write_db $design_dir/10_eco_placed.odb
+  puts "eco: DRT-1231 on [llength $blocked] pins ([join $blocked {, }]), $unrouted more nets unrouted, routing again"
 }
 
-# Repair antennas on the routed changes, as many rounds as the detailed routing stage
-set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 1}]
-set antenna_rounds 0
-while {$antenna_rounds < $antenna_limit && [check_antennas] > 0} {
-  incr antenna_rounds
-  puts "eco: antenna repair round $antenna_rounds"
-  repair_antennas $diode_cell -ratio_margin 10
-  detailed_route -output_drc $folder/drc.rpt -droute_end_iter 30 -verbose 1
+# Repair antennas on the routed changes in a step of its own; if its routing fails, the
+# routed database without the repair goes on, and the antenna check shows what is left
+set routed 10_eco_routed
+lassign [run_eco_step antenna 0] failed log
+if {$failed} {
+  puts [join [lrange [read_lines $log] end-10 end] \n]
+  puts "eco: the antenna repair step failed, going on from $routed without it"
+} else {
+  set routed 10_eco_antenna
 }
-tee -quiet -file $folder/antennas.txt "check_antennas -verbose"
-
-# Fill again
-filler_placement [concat $decap_cells $filler_cells]
-global_connect
-check_placement -verbose
-write_stage_db 10_eco
-
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $design_dir/10_eco.spef
-read_spef $design_dir/10_eco.spef
-write_stage_reports 10_eco
-write_corner_reports 10_eco
+set env(ECO_ROUTED) $routed
+lassign [run_eco_step finish 0] failed log
+if {$failed} {
+  puts [join [lrange [read_lines $log] end-20 end] \n]
+  error "eco: the fill and report step failed, see $log"
+}
+foreach line [read_lines $log] {
+  if {[string match "10_eco:*" $line] || [regexp {^(core_clk|pclk) } $line]} {
+    puts $line
+  }
+}

@@ -53,6 +53,6 @@ if ! "$@" > "$logs/$name.log" 2>&1; then
   echo "$name: FAILED after $(( $(date +%s) - start )) s, see $logs/$name.log" >&2
   exit 1
 fi
-grep -E "^(tech|synth|floorplan|scan|global_place|place|[0-9]_[0-9a-z_]+):|^(core_clk|pclk) " "$logs/$name.log" || true
+grep -E "^(tech|synth|floorplan|scan|global_place|place|eco|[0-9]+_[0-9a-z_]+):|^(core_clk|pclk) " "$logs/$name.log" || true
 echo "$hash" > "$stamps/$name"
 echo "$name: done in $(( $(date +%s) - start )) s"

@@ -1,0 +1,79 @@
+# Routing steps of the timing ECO, each in a process of its own (see flow/eco.tcl)
+#   ECO_STEP=route    10_eco_placed.odb -> 10_eco_routed.odb
+#   ECO_STEP=antenna  10_eco_routed.odb -> 10_eco_antenna.odb
+#   ECO_STEP=finish   $ECO_ROUTED.odb   -> 10_eco.odb, 10_eco.spef and the stage reports
+
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/reports.tcl
+
+set step $::env(ECO_STEP)
+set folder $design_dir/reports/10_eco
+file mkdir $folder
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+proc count_markers {path} {
+  set markers 0
+  if {[file exists $path]} {
+    foreach line [read_lines $path] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+      }
+    }
+  }
+  return $markers
+}
+
+switch -- $step {
+  route {
+    read_db $design_dir/10_eco_placed.odb
+    detailed_route -output_drc $folder/drc.rpt -droute_end_iter 30 -verbose 1
+    puts "10_eco: route: drc markers [count_markers $folder/drc.rpt]"
+    write_db $design_dir/10_eco_routed.odb
+  }
+  antenna {
+    # Repair antennas on the whole block, as many rounds as ANTENNA_ROUNDS (two unless set),
+    # with a ratio margin of 30%: the routing stage's rounds at 10% left 24 nets in run 06
+    read_db $design_dir/10_eco_routed.odb
+    set limit [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
+    set rounds 0
+    while {$rounds < $limit && [check_antennas] > 0} {
+      incr rounds
+      puts "10_eco: antenna repair round $rounds"
+      repair_antennas $diode_cell -ratio_margin 30
+      detailed_route -output_drc $folder/drc_antenna.rpt -droute_end_iter 30 -verbose 1
+      puts "10_eco: antenna round $rounds: drc markers [count_markers $folder/drc_antenna.rpt]"
+    }
+    write_db $design_dir/10_eco_antenna.odb
+  }
+  finish {
+    read_db $design_dir/$::env(ECO_ROUTED).odb
+    puts "10_eco: from $::env(ECO_ROUTED)"
+    tee -quiet -file $folder/antennas.txt "check_antennas -verbose"
+    set antenna_lines [lsearch -all -inline -regexp [read_lines $folder/antennas.txt] {ANT-000[12]}]
+    puts "10_eco: [join $antenna_lines "\n10_eco: "]"
+    filler_placement [concat $decap_cells $filler_cells]
+    global_connect
+    check_placement -verbose
+    write_stage_db 10_eco
+
+    # Time the result with each corner's extraction rules: the kit's maximum rules at the
+    # slow corner and minimum rules at the fast one, as sign-off extracts them
+    read_timing_views
+    apply_flow_settings
+    set ::clock_tree_built 1
+    read_flow_constraints
+    foreach {corner rules} [list slow max typical nom fast min] {
+      define_process_corner -ext_model_index 0 $corner
+      extract_parasitics -ext_model_file $pdk_dir/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+      write_spef $design_dir/10_eco_$corner.spef
+    }
+    foreach corner {slow typical fast} {
+      read_spef -corner $corner $design_dir/10_eco_$corner.spef
+    }
+    write_stage_reports 10_eco
+    write_corner_reports 10_eco
+  }
+  default {
+    error "eco_route: unknown ECO_STEP $step"
+  }
+}
