@@ -9,7 +9,6 @@ source [file dirname [info script]]/reports.tcl
 set step $::env(ECO_STEP)
 set folder $design_dir/reports/10_eco
 file mkdir $folder
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 proc count_markers {path} {
   set markers 0
@@ -26,6 +25,7 @@ proc count_markers {path} {
 switch -- $step {
   route {
     read_db $design_dir/10_eco_placed.odb
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
     detailed_route -output_drc $folder/drc.rpt -droute_end_iter 30 -verbose 1
     puts "10_eco: route: drc markers [count_markers $folder/drc.rpt]"
     write_db $design_dir/10_eco_routed.odb
@@ -34,6 +34,7 @@ switch -- $step {
     # Repair antennas on the whole block, as many rounds as ANTENNA_ROUNDS (two unless set),
     # with a ratio margin of 30%: the routing stage's rounds at 10% left 24 nets in run 06
     read_db $design_dir/10_eco_routed.odb
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
     set limit [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
     set rounds 0
     while {$rounds < $limit && [check_antennas] > 0} {
@@ -47,6 +48,7 @@ switch -- $step {
   }
   finish {
     read_db $design_dir/$::env(ECO_ROUTED).odb
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
     puts "10_eco: from $::env(ECO_ROUTED)"
     tee -quiet -file $folder/antennas.txt "check_antennas -verbose"
     set antenna_lines [lsearch -all -inline -regexp [read_lines $folder/antennas.txt] {ANT-000[12]}]
