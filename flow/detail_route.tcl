@@ -17,13 +17,14 @@ detailed_route -output_drc $folder/drc.rpt -droute_end_iter $end_iteration -verb
 # Repair antennas on the routed wires and route the repaired nets again. The SRAM inputs
 # count, since their run-time LEF copies carry a gate area. Each round costs about as
 # much as the first routing (the router began again at 42,000 markers after diodes on
-# 688 nets), so ANTENNA_ROUNDS bounds it, one round unless set.
-set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 1}]
+# 688 nets), so ANTENNA_ROUNDS bounds it, two rounds unless set. Diodes go on with a
+# ratio margin of 30%: at 10%, run 06 went from 767 nets to 79 and then 24.
+set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
 set antenna_rounds 0
 while {$antenna_rounds < $antenna_limit && [check_antennas] > 0} {
   incr antenna_rounds
   puts "8_route: antenna repair round $antenna_rounds"
-  repair_antennas $diode_cell -ratio_margin 10
+  repair_antennas $diode_cell -ratio_margin 30
   detailed_route -output_drc $folder/drc.rpt -droute_end_iter $end_iteration -verbose 1
 }
 
@@ -50,10 +51,8 @@ read_timing_views
 apply_flow_settings
 set ::clock_tree_built 1
 read_flow_constraints
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $design_dir/8_route.spef
-read_spef $design_dir/8_route.spef
+extract_corner_parasitics $design_dir/8_route
+read_corner_parasitics $design_dir/8_route
 write_stage_reports 8_route
 write_corner_reports 8_route
 tee -quiet -file $folder/clock_skew.txt "report_clock_skew -setup -digits 3"

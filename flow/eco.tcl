@@ -33,8 +33,8 @@ if {$signoff_spef} {
   # Extraction in this session would leave wires that the router then rejects
   # (DRT-1010, non-orthogonal wire), so read the routing stage's own extraction, which
   # fill leaves valid
-  read_spef $design_dir/8_route.spef
-  puts "eco: no sign-off parasitics for this database, read the routing stage's 8_route.spef"
+  read_corner_parasitics $design_dir/8_route
+  puts "eco: no sign-off parasitics for this database, read the routing stage's extraction for each corner"
 }
 puts "eco: before\n[corner_slacks]"
 report_check_types -max_slew -max_capacitance -violators > $folder/electrical_before.txt
@@ -132,7 +132,7 @@ proc run_eco_step {step attempt} {
   global openroad_bin route_script design_dir env
   set log $design_dir/logs/eco_${step}_$attempt.log
   set env(ECO_STEP) $step
-  set failed [catch {exec $openroad_bin -no_splash -exit $route_script >& $log} message]
+  set failed [catch {exec $openroad_bin -no_init -no_splash -exit $route_script >& $log} message]
   puts "eco: step $step attempt $attempt [expr {$failed ? {failed} : {done}}], log $log"
   return [list $failed $log]
 }

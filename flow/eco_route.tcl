@@ -58,20 +58,13 @@ switch -- $step {
     check_placement -verbose
     write_stage_db 10_eco
 
-    # Time the result with each corner's extraction rules: the kit's maximum rules at the
-    # slow corner and minimum rules at the fast one, as sign-off extracts them
+    # Time the result with each corner's extraction rules
     read_timing_views
     apply_flow_settings
     set ::clock_tree_built 1
     read_flow_constraints
-    foreach {corner rules} [list slow max typical nom fast min] {
-      define_process_corner -ext_model_index 0 $corner
-      extract_parasitics -ext_model_file $pdk_dir/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-      write_spef $design_dir/10_eco_$corner.spef
-    }
-    foreach corner {slow typical fast} {
-      read_spef -corner $corner $design_dir/10_eco_$corner.spef
-    }
+    extract_corner_parasitics $design_dir/10_eco
+    read_corner_parasitics $design_dir/10_eco
     write_stage_reports 10_eco
     write_corner_reports 10_eco
   }

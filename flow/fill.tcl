@@ -16,6 +16,6 @@ apply_flow_settings
 set ::clock_tree_built 1
 read_flow_constraints
 # Fill changes no signal net, so the routed stage's parasitics still hold
-read_spef $design_dir/8_route.spef
+read_corner_parasitics $design_dir/8_route
 write_stage_reports 9_fill
 write_corner_reports 9_fill

@@ -119,3 +119,23 @@ proc write_corner_reports {stage} {
   write_text_file $design_dir/reports/$stage/corners.txt $text
   puts "$stage: [join [split $text \n] "\n$stage: "]"
 }
+
+# Extract the routed design once for each corner with the kit's rules for it (maximum at
+# the slow corner, nominal at the typical one, minimum at the fast one), as sign-off
+# does, and write STEM_CORNER.spef. With the nominal rules alone, run 06's routed slack
+# read -0.488 ns where sign-off read -0.859 ns.
+set corner_extraction_rules {slow max typical nom fast min}
+proc extract_corner_parasitics {stem} {
+  global corner_extraction_rules pdk_dir
+  foreach {corner rules} $corner_extraction_rules {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $pdk_dir/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    write_spef ${stem}_$corner.spef
+  }
+}
+proc read_corner_parasitics {stem} {
+  global corner_extraction_rules
+  foreach {corner rules} $corner_extraction_rules {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}

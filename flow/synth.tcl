@@ -44,6 +44,13 @@ memory_collect
 memory_map
 opt_clean
 
+# Keep equal registers apart. Flat synthesis merges registers with the same inputs: in
+# run 06 the odd LMS engine's hold_valid[1] to [5] became the even one's, the three tap
+# banks' read1_active became one flop, and the registers that they enable no longer
+# compared one to one with the RTL (sign-off rtl check, 1,083 registers). The attribute
+# is taken off before flop mapping, and unused and constant flops are then removed.
+setattr -set keep 1 {t:$*dff*} {t:$*dlatch*}
+
 # Generic synthesis, flat, with Booth multipliers and no ABC pass yet. Registers stay
 # apart from memory read ports (-nordff), so that every RTL register has its own flop:
 # merged into the ports, 786 of them no longer matched the RTL one to one.
@@ -58,6 +65,12 @@ opt -full
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
 opt -fast
 synth -flatten -top $top -noabc -nordff -run fine:check
+opt_clean -purge
+
+# Let unused and constant flops go, without merging equal ones (no opt_merge)
+setattr -unset keep {t:$_*DFF*} {t:$_*DLATCH*} {t:$*dff*} {t:$*dlatch*}
+opt_expr
+opt_dff
 opt_clean -purge
 
 # Name flip-flops after the registers they hold
