@@ -44,12 +44,16 @@ memory_collect
 memory_map
 opt_clean
 
-# Keep equal registers apart. Flat synthesis merges registers with the same inputs: in
-# run 06 the odd LMS engine's hold_valid[1] to [5] became the even one's, the three tap
-# banks' read1_active became one flop, and the registers that they enable no longer
-# compared one to one with the RTL (sign-off rtl check, 1,083 registers). The attribute
-# is taken off before flop mapping, and unused and constant flops are then removed.
-setattr -set keep 1 {t:$*dff*} {t:$*dlatch*}
+# Keep equal one-bit registers apart. Flat synthesis merges registers with the same
+# inputs: in run 06 the odd LMS engine's hold_valid[1] to [5] became the even one's, the
+# three tap banks' read1_active became one flop, and the registers that they enable no
+# longer compared one to one with the RTL (sign-off rtl check, 1,083 registers). All
+# nine were one bit wide, so only one-bit registers are kept: on every register the
+# attribute also held back the datapath words' reductions (placed slack -0.586 ns, run 07's
+# first try, against +0.140 ns). Any change ahead of ABC changes its mapping throughout
+# (with this one, 44,235 cells and 452,000 um2 against 44,076 and 456,000). The attribute
+# is taken off before flop mapping, and kept flops that are unused or constant then go.
+setattr -set keep 1 {t:$*dff*} {r:WIDTH=1} %i
 
 # Generic synthesis, flat, with Booth multipliers and no ABC pass yet. Registers stay
 # apart from memory read ports (-nordff), so that every RTL register has its own flop:
@@ -67,10 +71,10 @@ opt -fast
 synth -flatten -top $top -noabc -nordff -run fine:check
 opt_clean -purge
 
-# Let unused and constant flops go, without merging equal ones (no opt_merge)
-setattr -unset keep {t:$_*DFF*} {t:$_*DLATCH*} {t:$*dff*} {t:$*dlatch*}
-opt_expr
-opt_dff
+# Let unused and constant flops among them go, without merging equal ones (no opt_merge)
+select -set kept {t:$_*DFF*} {a:keep} %i
+setattr -unset keep @kept
+opt_dff @kept
 opt_clean -purge
 
 # Name flip-flops after the registers they hold
