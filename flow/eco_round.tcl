@@ -5,6 +5,7 @@
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/eco_split.tcl
 
 set input $::env(ECO_INPUT)
 set round $::env(ECO_ROUND)
@@ -49,6 +50,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 20 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# Split the routed wires that still break the slew limit at a far load (flow/eco_split.tcl)
+puts "eco: [split_long_wires] long wires split"
 
 # The new nets have no routed parasitics: check slew and load again with every net
 # estimated from placement. In run 05 a wire buffer put in here drove 1,366 um of

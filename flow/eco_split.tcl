@@ -1,0 +1,91 @@
+# Split routed wires that break the slew limit at their far loads
+#
+# repair_design judges a wire by its Steiner estimate. In run 06 two routed wires, 714 um
+# from place10025 to u_bank_de.u_sram/din0[7] and 1.1 mm from wire11747 to
+# u_tap_access.read_data[24], carried 0.33 and 0.44 pF, about twice their estimate, and
+# kept 1.73 to 1.83 ns of slew at the load (limit 1.5 ns) through two ECO rounds. Here,
+# with the routed parasitics loaded, each load pin over the slew limit that lies more
+# than split_min_length from its driver gets a buffer at the middle of that span, which
+# drives every load of the net in the far half. insert_buffer crashed (SIGSEGV in
+# makeNewInstName) unless given the buffer's and the net's names.
+
+set split_buffer sky130_fd_sc_hd__buf_8
+set split_min_length 300.0
+
+# Pin names over the slew limit, from report_check_types; outputs and diodes left out
+proc slew_violating_loads {} {
+  tee -quiet -variable text "report_check_types -max_slew -violators"
+  set pins {}
+  set in_slew 0
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "max slew"} {
+      set in_slew 1
+      continue
+    }
+    if {[regexp {^max (capacitance|fanout)} $line]} {
+      set in_slew 0
+      continue
+    }
+    if {!$in_slew || ![string match "*(VIOLATED)" $line]} continue
+    set name [lindex $line 0]
+    if {[string match "ANTENNA_*" $name]} continue
+    lappend pins $name
+  }
+  return [lsort -unique $pins]
+}
+
+proc pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return {}
+  }
+  set box [$iterm getBBox]
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]]
+}
+
+proc split_long_wires {} {
+  global split_buffer split_min_length
+  set done {}
+  set inserted 0
+  foreach name [slew_violating_loads] {
+    # Brackets in an instance name are escaped; a macro's bus pin is found as written
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} {
+      set pin [get_pins -quiet $name]
+    }
+    if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    set net_name [get_full_name $net]
+    if {[lsearch -exact $done $net_name] >= 0} continue
+    lappend done $net_name
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} continue
+    set from [pin_location $drivers]
+    set to [pin_location $pin]
+    if {![llength $from] || ![llength $to]} continue
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$span < $split_min_length} continue
+    set far {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set at [pin_location $load]
+      if {![llength $at]} continue
+      lassign $at x y
+      if {abs($x - $x0) + abs($y - $y0) > $span / 2.0} {
+        lappend far $load
+      }
+    }
+    if {![llength $far]} continue
+    set middle [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+    insert_buffer -buffer_cell $split_buffer -net $net_name -load_pins $far -location $middle \
+      -buffer_name eco_split_$::env(ECO_ROUND)_$inserted -net_name eco_split_net_$::env(ECO_ROUND)_$inserted
+    puts [format "eco: split %s at (%.1f, %.1f) um, %.0f um from its driver to %s, %d far loads" \
+      $net_name {*}$middle $span $name [llength $far]]
+    incr inserted
+  }
+  return $inserted
+}
