@@ -1,7 +1,7 @@
 # Split routed wires that break the slew limit at their far loads
 #
-# repair_design judges a wire by its Steiner estimate. In run 06 two routed wires, 714 um
-# from place10025 to u_bank_de.u_sram/din0[7] and 1.1 mm from wire11747 to
+# repair_design judges a wire by its Steiner estimate. On run 06's layout two routed
+# wires, 743 um from place10025 to u_bank_de.u_sram/din0[7] and 1.15 mm from wire11747 to
 # u_tap_access.read_data[24], carried 0.33 and 0.44 pF, about twice their estimate, and
 # kept 1.73 to 1.83 ns of slew at the load (limit 1.5 ns) through two ECO rounds. Here,
 # with the routed parasitics loaded, each load pin over the slew limit that lies more

@@ -11,8 +11,8 @@ clock.
 
 ![Routed layout](runs/images/routed.png)
 
-The picture shows the routed design of run 06, the frozen RTL on the derived
-outline: the delay-line macros along the north edge, the tap banks along the
+The picture shows the routed design of run 07, run 06's layout after the ECO
+stage: the delay-line macros along the north edge, the tap banks along the
 south edge with the routing channel below them, and the logic in the band
 between the rows and in the centre of the south row.
 
@@ -21,31 +21,33 @@ Status
 
 The design is not signed off. RTL freeze is declared at commit 57c676a: after
 it, an RTL change needs a reason from a report, a review or a failing test. The
-outline derived from the frozen netlist, as the flow now synthesizes it, is
-3220.00 um by 1074.40 um (3.460 mm2, specification, Floorplan).
+outline derived from the frozen netlist of run 06 is 3220.00 um by 1074.40 um
+(3.460 mm2, specification, Floorplan).
 
-The layout figures below come from run 06 (`runs/06-frozen-rtl.rst`):
-the frozen RTL on that outline, with the flow of commit f64d527, routed and
-filled. Its ECO stage did not end in the time (its routing, after a DRT-1231
-stop, did not converge), so the final views were written from the filled
-database (`FINAL_FROM=9_fill`) and the sign-off run read those. Bench,
-coverage and mutant figures are from that sign-off run. Timing is at
-ss_100C_1v60 with 5% OCV and the clock uncertainties.
+The layout figures below come from run 07 (`runs/07-eco-on-run-06.rst`): run
+06's netlist and layout (frozen RTL, flow of commit f64d527) through the
+filled database, then two ECO rounds with the flow of commits 394b8da (first
+round) and eda7dca (second round), and the sign-off run on those final views
+in a clone of eda7dca. Bench, coverage and mutant figures are from that
+sign-off run. Timing is at ss_100C_1v60 with 5% OCV and the clock
+uncertainties. Run 08 (`runs/08-registers-apart.rst`), the same RTL with its
+one-bit registers kept apart in synthesis, is recorded as far as it went.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | core_clk, placed, ideal clocks | WNS -0.63 ns or better | +0.140 ns (run 06) | met |
-| core_clk after the clock tree | 12.5 ns, 0.6 ns margin | +0.201 ns, no endpoint fails | met, margin not reached |
-| core_clk, routed, sign-off extraction | 12.5 ns | -0.859 ns, 36 endpoints, without the ECO stage | open |
+| core_clk after the clock tree | 12.5 ns, 0.6 ns margin | +0.201 ns, no endpoint fails (run 06) | met, margin not reached |
+| core_clk, routed, sign-off extraction | 12.5 ns | +0.008 ns at ss (func), +0.627 ns (shift), after two ECO rounds | met |
 | pclk, sign-off | 20 ns | met | met |
-| Hold, every corner, sign-off | no violation | met at ss, tt and ff, both modes (+0.032 ns) | met |
+| Hold, every corner, sign-off | no violation | met at ss, tt and ff, both modes (+0.059 ns at ff) | met |
 | Cells after synthesis | about 36,000 | 44,076 (frozen RTL) | open: planned size corrected to about 44,500 |
-| Utilization (cells over core outside macros and keep-outs) | 45% routed | 44.2% routed | met |
+| Utilization (cells over core outside macros and keep-outs) | 45% routed | 44.45% after the ECO | met |
 | Outline | 3:1, from the frozen netlist | 3220.00 x 1074.40 um | met |
-| Global-route overflow | none | 2, at the tap banks' top edge | open |
-| Detailed-route violations | none | 0 markers; sign-off routing and LVS find no short | met |
+| Global-route overflow | none | 2, at the tap banks' top edge (run 06) | open |
+| Detailed-route violations | none | 0 markers after each routing and ECO step; sign-off routing and LVS pass | met |
 | DRC (the kit's deck) | clean | clean; density not checked | met |
-| Antenna violations | none | 24 nets after two repair rounds | open |
+| Antenna violations | none | 1 net (net9848, ratio 536 against 400) | open |
+| Slew and load | within the limits | 24 pins of 3 long wires over the slew limit at ss (worst 1.833 ns against 1.5 ns); load met | open |
 | Clock-pin slew at typical | at most 150 ps | passes | met |
 | Sample interval | 16 cycles | 16.00 (`workload`) | met |
 | Taps per branch | 24 to 40 | 24 | met |
@@ -53,24 +55,26 @@ ss_100C_1v60 with 5% OCV and the clock uncertainties.
 | Bench | every run passes | 11 of 11 runs | met |
 | Coverage | 90% of lines and branches | 99.3% lines, 99.3% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed; routing, drc, lvs and clocks failed only on run 05's pending rows and pass with them removed (`--only` run); rtl, antenna, slack and electrical open | open |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed, nothing fails outside its pending row; rtl, antenna and electrical open | open |
 
 What is closed: the specification, interface and review table; T = 24 by the
 size rule, with the planned size corrected; the bit-exact model and the
 eleven-run bench, which passes with coverage and mutants in CI; the RTL, frozen;
 the constraints for both modes; the outline from the frozen netlist; placement
-and clock-tree timing; hold at every corner; the flow from synthesis to GDS,
-with scan chains, clock trees, slew, load and hold repair at all three corners
-and antenna repair after routing; routing without shorts, LVS and DRC clean;
-clock-pin slew; the project's own checks, each seen to fail on a damaged input.
+and clock-tree timing; setup after routing at sign-off, and hold at every
+corner; the flow from synthesis to GDS, with scan chains, clock trees, slew,
+load and hold repair at all three corners, antenna repair after routing, and
+an ECO stage that repairs with the extracted parasitics and routes its changes
+in rounds; routing without shorts, LVS and DRC clean; clock-pin slew; IR drop
+and power; the project's own checks, each seen to fail on a damaged input.
 
-What is open, each with its figure in `signoff/pending`: the ECO stage, whose
-routing after a DRT-1231 stop did not converge, and with it setup after
-routing (-0.859 ns) and slew and load at 40 and 3 pins at ss, which that
-stage repaired with the routed parasitics but could not route; 24 antenna
-nets; the rtl check, where flip-flops that synthesis merged (the odd LMS
-engine's valid pipeline, the tap banks' read flags) leave the registers they
-enable unmatched; global-route overflow of 2; the stage margins (the clock tree
+What is open, each with its figure in `signoff/pending`: slew on three long
+wires that routing made about twice as long in capacitance as their estimate
+(the ECO stage now splits such wires, tried on this layout but not yet in a
+sign-off run); one antenna net; the rtl check on this netlist, where flip-flops
+that synthesis merged (the odd LMS engine's valid pipeline, the tap banks' read
+flags) leave the registers they enable unmatched, which run 08's synthesis
+keeps apart; global-route overflow of 2; the stage margins (the clock tree
 stage loses 1.1 ns to global routing against 0.6 ns); the correlation check
 (median error 5.9% against 5%); and the cell count, 22% above the
 requirements' 36,000 at the lowest T the architecture accepts.
@@ -99,9 +103,13 @@ Building
 `build/` holds every result. Make it a link to a folder outside the checkout if
 you want results to survive a new checkout. A stage is redone when the content
 of its inputs changes. `THREADS` sets the thread count (default 4), and
-`ANTENNA_ROUNDS` the rounds of antenna repair after detailed routing and in the
-ECO stage (default 1; each round routes again, 25 to 45 minutes at 12
-threads). `FINAL_FROM=9_fill` writes the final views without the ECO stage.
+`ANTENNA_ROUNDS` the rounds of antenna repair after detailed routing and in each
+ECO round (default 2; each round routes again, 25 to 45 minutes at 8 to 12
+threads after detailed routing, about 10 minutes in an ECO round).
+`ECO_ROUNDS` bounds the ECO stage's rounds (default 3; a round repairs, routes
+the changes, repairs antennas and extracts again, 40 to 50 minutes at 6
+threads, and the stage stops once a round leaves no setup, hold, slew or load
+miss). `FINAL_FROM=9_fill` writes the final views without the ECO stage.
 
 | Target | Result |
 |---|---|
