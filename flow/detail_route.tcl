@@ -17,14 +17,16 @@ detailed_route -output_drc $folder/drc.rpt -droute_end_iter $end_iteration -verb
 # Repair antennas on the routed wires and route the repaired nets again. The SRAM inputs
 # count, since their run-time LEF copies carry a gate area. Each round costs about as
 # much as the first routing (the router began again at 42,000 markers after diodes on
-# 688 nets), so ANTENNA_ROUNDS bounds it, two rounds unless set. Diodes go on with a
-# ratio margin of 30%: at 10%, run 06 went from 767 nets to 79 and then 24.
+# 688 nets), so ANTENNA_ROUNDS bounds it, two rounds unless set. The ratio margin is
+# 10%: with it, run 06 went from 767 nets to 79 and then 24, each round routed clean in
+# 11 to 13 passes; with 30%, run 08's first round put in 5,244 diodes for 710 nets and
+# the router still had 1,517 markers after 10 passes and 70 minutes.
 set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
 set antenna_rounds 0
 while {$antenna_rounds < $antenna_limit && [check_antennas] > 0} {
   incr antenna_rounds
   puts "8_route: antenna repair round $antenna_rounds"
-  repair_antennas $diode_cell -ratio_margin 30
+  repair_antennas $diode_cell -ratio_margin 10
   detailed_route -output_drc $folder/drc.rpt -droute_end_iter $end_iteration -verbose 1
 }
 
