@@ -571,11 +571,13 @@ in 30 minutes), so the clock tree stage's margin must cover global and detailed
 routing, and the ECO stage repairs the routed design to 0.1 ns with extracted
 parasitics. The losses below are the fall of the worst ``core_clk`` setup slack
 at ss_100C_1v60 from each stage to the next, as measured on the layout of the
-frozen RTL (run record 'The frozen RTL on the derived outline'). The first
-stage times with ideal clocks, the next with propagated clocks, then with
-global-route estimates, with extracted parasitics, and last with the sign-off
-command's own extraction at maximum RC. That layout's sign-off read the routed
-database without the ECO stage, whose routing did not end.
+frozen RTL (run record 'The frozen RTL on the derived outline') and its three
+ECO rounds (run record 'The ECO stage on run 06'). The first stage times with
+ideal clocks, the next with propagated clocks, then with global-route
+estimates, with extracted parasitics (that layout's routing stage used the
+kit's nominal rules; the flow now extracts each corner with the rules that
+the sign-off command uses), and last with the sign-off command's own
+extraction at maximum RC, after the ECO rounds.
 
 ==============  ============  =====================================
 Stage           Setup margin  Measured loss to the next stage
@@ -583,7 +585,7 @@ Stage           Setup margin  Measured loss to the next stage
 placement       0.30 ns       -0.061 ns, a gain (+0.140 to +0.201)
 clock tree      0.60 ns       1.106 ns (+0.201 to -0.905)
 global route    0.00 ns       -0.417 ns, a gain (-0.905 to -0.488)
-detailed route  0.00 ns       0.371 ns without the ECO stage (-0.488 to -0.859)
+detailed route  0.00 ns       -0.549 ns, a gain with the ECO (-0.488 to +0.061)
 sign-off        0.00 ns       none, the slack is final
 ==============  ============  =====================================
 
@@ -591,5 +593,5 @@ The clock tree stage's margin falls 0.51 ns short of the loss to global
 routing. Most of that loss is the estimate's own: on the same layout the
 global-route estimate of the 500 worst paths is 5.6% above extraction on
 average, and the global routes are 27% longer than the detailed ones. The
-detailed routing stage's loss is the ECO stage's to repair. ``make margins``
-fails until the margins cover the losses.
+ECO rounds repair what routing takes after that. ``make margins`` fails until
+the margins cover the losses.

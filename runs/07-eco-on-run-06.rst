@@ -8,12 +8,14 @@ a process of its own, DRT-1231 handled by unrouting the named cell's nets and
 starting the router again, antennas repaired in a step of its own, and each
 corner timed with the kit's extraction rules for it. The first round was run
 by ``make final`` at 6 threads in a clone of 394b8da whose build folder held
-run 06's stages, reading run 06's sign-off parasitics; the second round was
-run by hand with ``flow/eco_round.tcl`` of commit eda7dca
-(``ECO_INPUT=10_eco_round1 ECO_SPEF=10_eco_round1 ECO_ROUND=2``, 6 threads), as
-the round loop of ``flow/eco.tcl`` runs it, and the final views were written
-with ``flow/final.tcl`` from its result. Timing is at ss_100C_1v60 unless a
-corner is named.
+run 06's stages, reading run 06's sign-off parasitics. The second and third
+rounds were run by hand with ``flow/eco_round.tcl``, as the round loop of
+``flow/eco.tcl`` runs it (``ECO_INPUT=10_eco_roundN ECO_SPEF=10_eco_roundN
+ECO_ROUND=N+1``, 6 threads): the second with commit eda7dca, the third with
+commit 9e367ad, whose rounds also split long wires that break the slew limit
+(``flow/eco_split.tcl``). The final views were written with
+``flow/final.tcl`` after the second round and again after the third, and each
+was signed off. Timing is at ss_100C_1v60 unless a corner is named.
 
 What the tools said
 -------------------
@@ -54,10 +56,24 @@ core_clk +0.008 ns with no failing endpoint, pclk +0.291 ns, hold met at
 every corner (+0.035 ns at ff), 24 slew pins over the limit on 3 nets, and 1
 antenna net. The utilization is 44.45% (621,109 um2 of cells with taps).
 
-The sign-off run
-----------------
+Round 3 read round 2's extraction. repair_design found 27 slew misses and
+changed nothing for them; 4 setup endpoints below the margin got 3 cells sized
+up and 9 pin swaps; no hold endpoint. The wire split found the three wires
+left over the slew limit and put a buf_8 at the middle of each: 743 um from
+``place10025`` to ``u_bank_de.u_sram/din0[7]`` (1 load), 1,146 um from
+``wire11747`` and 1,200 um from ``wire11748`` to ``u_tap_access.read_data[24]``
+and ``[20]`` with their diodes (12 and 11 loads). 21 cells changed and 36 nets
+were unrouted; the router needed one attempt (330, 29, 21, 0 markers), and
+antenna repair found 2 nets, put in 8 diodes (0 markers after 4 passes) and
+left none. Round 3 took 22 minutes and ended at core_clk +0.061 ns with no
+failing endpoint, pclk +0.291 ns, hold met at every corner (+0.059 ns at ff),
+no slew, load or fanout miss at any corner, and no antenna violation. The
+utilization is 44.46% (621,198 um2).
 
-``signoff run signoff/pcc.toml --record``, at -j 6, in a clean clone of
+The sign-off runs
+-----------------
+
+After round 2, ``signoff run signoff/pcc.toml --record``, at -j 6, in a clean clone of
 commit eda7dca whose build folder held these final views, after ``make
 clocks`` passed (no clock-tree pin over 1.5 ns), with the pending rows
 narrowed to what this layout was expected to fail (slack removed), gave::
@@ -79,26 +95,49 @@ result. Hold is met everywhere, worst +0.059 ns at ff. Power is 112.6 mW, the
 IR drop 11.2 mV (0.62%), the wire length 3.43 m. Every check that is not open
 passes: no check fails outside its pending row.
 
+After round 3, ``signoff run signoff/pcc.toml --record``, at -j 10, in a
+clone of commit 9e367ad with the pending keys of this commit (electrical and
+antenna removed), after ``make clocks`` passed, gave::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  slack        45 of 45 items passed
+    OPEN  rtl          fail registers: 1083 of 6422 registers' next states differ from the RTL: u_lms_even.hold_conj[0] ... and 1078 more
+    SIGNOFF OPEN pcc (not signed off): 27 passed; open: rtl
+
+All checks but rtl pass: design, size, structure, grid, crossings,
+parasitics, electrical, antenna, slack, corners, placement, equiv, bench (15
+of 15), constrained, clocks, exceptions, sdc, routing, macros, coverage,
+power, gatesim, ir, mutants, lvs, drc and goals. Setup is +0.061 ns at ss in
+func mode and +0.628 ns in shift mode, hold +0.059 ns at ff; power 112.6 mW,
+IR drop 11.2 mV (0.62%), wire length 3.42 m. ``runs/signoff.csv`` holds this
+run's recorded figures.
+
 Own checks on this layout
 -------------------------
 
-In the same clone: ``make clocks`` passes (no clock-tree pin over 1.5 ns at
-any corner or mode); ``make check-gates`` passes on the final netlist (scan
-shift through all 8 chains, 6,394 flops, 256 bits each, no mismatch, the
-chains agreeing with the stitching report; the four-state reset simulation),
-and each of its checks fails on its damaged input as it must. ``make margins``
-fails as before: the clock tree stage loses 1.106 ns to global routing against
-0.60 ns; detailed routing (the flow's nominal extraction of run 06, -0.488 ns)
-gains 0.496 ns to sign-off through the ECO rounds. The correlation check reads
-run 06's global and detailed routes, which the ECO does not change, so its
-result stands as recorded for run 06 and was not run again.
+After round 2, in the sign-off clone: ``make clocks`` passed (no clock-tree
+pin over 1.5 ns at any corner or mode); ``make check-gates`` passed on the
+final netlist (scan shift through all 8 chains, 6,394 flops, 256 bits each, no
+mismatch, the chains agreeing with the stitching report; the four-state reset
+simulation), and each of its checks failed on its damaged input as it must.
+``make margins`` failed as before: the clock tree stage loses 1.106 ns to
+global routing against 0.60 ns; detailed routing (the flow's nominal
+extraction of run 06, -0.488 ns) gains 0.496 ns to sign-off through the ECO
+rounds. The correlation check reads run 06's global and detailed routes, which
+the ECO does not change, so its result stands as recorded for run 06 and was
+not run again. After round 3, ``make clocks`` ran again before the sign-off
+run (no clock-tree pin over 1.5 ns), and ``make margins`` ran on its sign-off
+report: it fails only at the clock tree stage, as before, and detailed routing
+gains 0.549 ns to sign-off. check-gates was not run again on round 3's views.
 
 Diagnosis
 ---------
 
 The ECO's routing now ends: started in a new process after DRT-1231, the
-router keeps the block's wires and routes only the changes, and two rounds
-brought setup from -0.859 ns (run 06 without the ECO) to met at sign-off.
+router keeps the block's wires and routes only the changes. Two rounds
+brought setup from -0.859 ns (run 06 without the ECO) to met at sign-off, and
+the third, with the wire split, cleared slew and the last antenna net.
 
 The DRT-1231 stop is geometric and repeatable: the RESET_B pin of
 ``u_nco.advance_term[22]`` ends 55 nm past a worker's edge, and once the
@@ -106,19 +145,25 @@ block's wires take the access points on the near side, the worker that holds
 that sliver of the pin finds none. Unrouting the pin's own nets gave the
 router its access points back.
 
-The slew misses that two rounds left are three long wires: 743 um from
+The slew misses that two rounds left were three long wires: 743 um from
 ``place10025`` to ``u_bank_de.u_sram/din0[7]`` (0.33 pF of routed wire) and
 1.15 to 1.2 mm from ``wire11747`` and ``wire11748`` to
 ``u_tap_access.read_data[24]`` and ``[20]``, each with 11 or 12 antenna diodes
 at the far end. repair_design judges these wires by their Steiner estimate,
 under which they pass; routed, they carry about twice the estimated
-capacitance. The antenna diodes add only 1 fF each.
+capacitance (the diodes add only 1 fF each). A buffer at the middle of each
+wire cleared them in round 3.
+
+The rtl check stays open on this netlist: the nine one-bit registers that
+synthesis merged are kept apart only in run 08's synthesis, whose rtl check
+passes (run record 'The frozen RTL with its one-bit registers kept apart').
 
 What follows
 ------------
 
-- Each ECO round now splits such a wire with a buffer at its middle, driving
-  the loads in its far half (flow/eco_split.tcl, commit 06f0a0c; tried on this
-  round 2 result: it found and split the three wires).
-- The rtl check stays open on this netlist: the nine merged one-bit registers
-  are kept apart only in the synthesis of run 08.
+- Carry run 08's netlist, whose rtl check passes, through routing with the
+  routing stage's antenna margin back at 10%, and the ECO rounds with the
+  wire split, to sign-off.
+- The clock tree stage's margin (1.106 ns lost to global routing against
+  0.60 ns), the correlation check and the global-route overflow of 2 at the
+  tap banks' top edge stay open.

@@ -4,12 +4,11 @@ The frozen RTL with its one-bit registers kept apart
 The fourth pass from RTL to GDS and sign-off, the second of the frozen RTL
 (commit 57c676a). Synthesis keeps equal one-bit registers apart (commit
 3a61ef6), so that the nine registers that run 06's netlist merged are flops
-of their own again, for the rtl check. ``make final`` ran from synthesis to
-fill at 8 threads with the flow of commit 3a61ef6 (detailed routing with two
-antenna rounds at a ratio margin of 30%, each routed corner extracted with the
-kit's rules for it); the ECO stage and the final views ran at ECO_THREADS
-threads with the flow of commit ECO_COMMIT. Timing is at ss_100C_1v60 unless a
-corner is named.
+of their own again, for the rtl check. ``make final`` ran from synthesis at 8
+threads with the flow of commit 3a61ef6 (detailed routing with two antenna
+rounds at a ratio margin of 30%). It was stopped in the first antenna round of
+detailed routing, which was not converging in the time left for a sign-off
+run (below). Timing is at ss_100C_1v60 unless a corner is named.
 
 First try
 ---------
@@ -51,22 +50,62 @@ place          204       +0.062 / 0                  +0.423     ideal clocks, 41
 chains         24        -2.370 / -55.1              +0.354     scan wires not repaired
 cts            316       +0.132 / 0                  +0.440     hold met at ss, tt, ff
 global_route   725       -0.808 / -49.5              +0.016     overflow 26, then 10; 44.24%
-ROUTE_ROWS
+detail_route  stopped                                         0 markers, then 1,517 in antenna round 1
 =============  ========  ==========================  =========  ==========================
 
-TOOL_TEXT
+Global routing overflowed by 26 edges before repair and 10 after, all in the
+row of global-routing cells along the tap banks' top edge (y 441.6 um) at
+their dout1 pins, as in run 06 (2 there). The south channel and the middle
+band are clear.
 
-The sign-off run
-----------------
+Detailed routing reached zero markers in 10 passes (43,932, 23,126, 21,515,
+2,638, 323, 47, 25, 3, 3, 0) in 51 minutes at 8 threads. The first antenna
+round found 710 nets (873 pins) and, at the ratio margin of 30%, put in 5,244
+diodes (run 06: 3,278 for 767 nets at 10%). The router started again at
+57,564 markers and came down slowly: 20,309, 16,478, 7,686, 5,266, 3,683,
+2,610, 2,367, 2,098 and 1,517 after 10 passes and 70 minutes, the last passes
+taking 5 to 11 minutes each with most of the markers shorts and spacing on
+met1 and met2. The stage caps each routing at 15 passes, so the round would
+have ended with markers left, and a second round and the ECO rounds were still
+to come; the run was stopped there.
 
-SIGNOFF_RESULT
+The rtl check on this netlist
+-----------------------------
+
+To see whether the netlist now compares with the RTL, the final views were
+written from this run's global-routed database (``FINAL_FROM=7_global_route``
+with ``flow/final.tcl``) in a clone of commit 9e367ad with the rtl row taken
+out of its pending list, and ``signoff run signoff/pcc.toml --only rtl``
+(-j 4, an output folder of its own) gave::
+
+    PASS  rtl          7 of 7 items passed, 517 s
+            note: compared only with scan_en = 0, scan_mode = 0
+            note: not a full proof: 626 of 19733 compare points rest on 20000 random cycles (sum_i[0], sum_i[10], sum_i[11] and 623 more)
+
+Run 06's netlist failed the same check with 1,083 of 6,422 registers. This
+run was not signed off as a whole.
 
 Diagnosis
 ---------
 
-DIAGNOSIS
+Keeping the nine one-bit registers apart is what the rtl check needed: it
+passes on this netlist. Kept on every register, the attribute cost 0.7 ns
+after the clock tree; on one-bit registers the netlist reached the clock tree
+at +0.132 ns and global routing at -0.808 ns, close to run 06's +0.201 and
+-0.905 ns.
+
+The antenna margin of 30% in the routing stage was a mistake: it put in 60%
+more diodes than run 06's 10% did for about as many nets, and the router,
+which had routed the block clean in 51 minutes, did not converge after them in
+70 minutes. The margin is back at 10% in the routing stage (commit of this
+record); the ECO rounds keep 30%, where they repair a few nets at a time
+(43, 7, 3, 2 and 1 nets on run 06's layout, each routed clean).
 
 What follows
 ------------
 
-FOLLOWS
+- Run this netlist from global routing (the stages before it are unchanged)
+  with the routing stage's antenna margin at 10%, then the ECO rounds with
+  the wire split, and sign off; the outline, the [power] sources and the
+  specification's Floorplan figures follow this netlist's area then
+  (3214.48 by 1071.68 um).

@@ -8,7 +8,8 @@ except for a run that reached sign-off, whose figures are the sign-off run's
 (setup and TNS at ss_100C_1v60 in func mode, the worst hold over the corners).
 Overflow is the global router's, DRC the detailed router's markers. Run 06
 (``06-frozen-rtl``) was signed off without its ECO stage, which did not end;
-run 07 is run 06's filled layout after two ECO rounds.
+run 07 is run 06's filled layout after three ECO rounds, signed off after the
+second and the third. Run 08 was stopped in detailed routing.
 
 ==================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 Run                 Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cells    Cell area
@@ -19,7 +20,8 @@ Run                 Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Over
 04-first-layout     17dec2d  GDS, sign-off   -1.936    -24.7     -0.126     68        2,607  45,115   0.642 mm2
 05-t24-closure-pass f90da7d  GDS, sign-off   -0.584    -16.9     met        35        0      44,394   0.623 mm2
 06-frozen-rtl       f64d527  GDS, sign-off   -0.859    -5.1      met        2         0      44,076   0.617 mm2
-07-eco-on-run-06    eda7dca  GDS, sign-off   +0.008    0.0       met        2         0      44,076   0.621 mm2
+07-eco-on-run-06    9e367ad  GDS, sign-off   +0.061   0.0       met        2         0      44,076   0.621 mm2
+08-registers-apart  3a61ef6  detailed route  +0.062    0.0       -          10        -      44,235   0.580 mm2
 ==================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 
 Cells are counted after synthesis; cell area is the placed standard-cell area

@@ -11,8 +11,8 @@ clock.
 
 ![Routed layout](runs/images/routed.png)
 
-The picture shows the routed design of run 07, run 06's layout after the ECO
-stage: the delay-line macros along the north edge, the tap banks along the
+The picture shows the routed design of run 07, run 06's layout after three ECO
+rounds: the delay-line macros along the north edge, the tap banks along the
 south edge with the routing channel below them, and the logic in the band
 between the rows and in the centre of the south row.
 
@@ -26,28 +26,29 @@ outline derived from the frozen netlist of run 06 is 3220.00 um by 1074.40 um
 
 The layout figures below come from run 07 (`runs/07-eco-on-run-06.rst`): run
 06's netlist and layout (frozen RTL, flow of commit f64d527) through the
-filled database, then two ECO rounds with the flow of commits 394b8da (first
-round) and eda7dca (second round), and the sign-off run on those final views
-in a clone of eda7dca. Bench, coverage and mutant figures are from that
-sign-off run. Timing is at ss_100C_1v60 with 5% OCV and the clock
-uncertainties. Run 08 (`runs/08-registers-apart.rst`), the same RTL with its
-one-bit registers kept apart in synthesis, is recorded as far as it went.
+filled database, then three ECO rounds with the flow of commits 394b8da,
+eda7dca and 9e367ad, and the sign-off run on those final views in a clone of
+9e367ad with this commit's pending rows. Bench, coverage and mutant figures
+are from that sign-off run. Timing is at ss_100C_1v60 with 5% OCV and the
+clock uncertainties. Run 08 (`runs/08-registers-apart.rst`), the same RTL
+with its one-bit registers kept apart in synthesis, whose rtl check passes,
+was stopped in detailed routing.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | core_clk, placed, ideal clocks | WNS -0.63 ns or better | +0.140 ns (run 06) | met |
 | core_clk after the clock tree | 12.5 ns, 0.6 ns margin | +0.201 ns, no endpoint fails (run 06) | met, margin not reached |
-| core_clk, routed, sign-off extraction | 12.5 ns | +0.008 ns at ss (func), +0.627 ns (shift), after two ECO rounds | met |
+| core_clk, routed, sign-off extraction | 12.5 ns | +0.061 ns at ss (func), +0.628 ns (shift), after three ECO rounds | met |
 | pclk, sign-off | 20 ns | met | met |
 | Hold, every corner, sign-off | no violation | met at ss, tt and ff, both modes (+0.059 ns at ff) | met |
 | Cells after synthesis | about 36,000 | 44,076 (frozen RTL) | open: planned size corrected to about 44,500 |
-| Utilization (cells over core outside macros and keep-outs) | 45% routed | 44.45% after the ECO | met |
+| Utilization (cells over core outside macros and keep-outs) | 45% routed | 44.46% after the ECO | met |
 | Outline | 3:1, from the frozen netlist | 3220.00 x 1074.40 um | met |
 | Global-route overflow | none | 2, at the tap banks' top edge (run 06) | open |
 | Detailed-route violations | none | 0 markers after each routing and ECO step; sign-off routing and LVS pass | met |
 | DRC (the kit's deck) | clean | clean; density not checked | met |
-| Antenna violations | none | 1 net (net9848, ratio 536 against 400) | open |
-| Slew and load | within the limits | 24 pins of 3 long wires over the slew limit at ss (worst 1.833 ns against 1.5 ns); load met | open |
+| Antenna violations | none | none | met |
+| Slew and load | within the limits | met at every corner and mode | met |
 | Clock-pin slew at typical | at most 150 ps | passes | met |
 | Sample interval | 16 cycles | 16.00 (`workload`) | met |
 | Taps per branch | 24 to 40 | 24 | met |
@@ -55,29 +56,29 @@ one-bit registers kept apart in synthesis, is recorded as far as it went.
 | Bench | every run passes | 11 of 11 runs | met |
 | Coverage | 90% of lines and branches | 99.3% lines, 99.3% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed, nothing fails outside its pending row; rtl, antenna and electrical open | open |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; only rtl open (this netlist's merged registers) | open |
 
 What is closed: the specification, interface and review table; T = 24 by the
 size rule, with the planned size corrected; the bit-exact model and the
 eleven-run bench, which passes with coverage and mutants in CI; the RTL, frozen;
 the constraints for both modes; the outline from the frozen netlist; placement
 and clock-tree timing; setup after routing at sign-off, and hold at every
-corner; the flow from synthesis to GDS, with scan chains, clock trees, slew,
-load and hold repair at all three corners, antenna repair after routing, and
-an ECO stage that repairs with the extracted parasitics and routes its changes
-in rounds; routing without shorts, LVS and DRC clean; clock-pin slew; IR drop
-and power; the project's own checks, each seen to fail on a damaged input.
+corner; slew, load and antennas; the flow from synthesis to GDS, with scan
+chains, clock trees, slew, load and hold repair at all three corners, antenna
+repair after routing, and an ECO stage that repairs with the extracted
+parasitics, splits long routed wires and routes its changes in rounds; routing
+without shorts, LVS and DRC clean; clock-pin slew; IR drop and power; the
+project's own checks, each seen to fail on a damaged input.
 
-What is open, each with its figure in `signoff/pending`: slew on three long
-wires that routing made about twice as long in capacitance as their estimate
-(the ECO stage now splits such wires, tried on this layout but not yet in a
-sign-off run); one antenna net; the rtl check on this netlist, where flip-flops
-that synthesis merged (the odd LMS engine's valid pipeline, the tap banks' read
-flags) leave the registers they enable unmatched, which run 08's synthesis
-keeps apart; global-route overflow of 2; the stage margins (the clock tree
-stage loses 1.1 ns to global routing against 0.6 ns); the correlation check
-(median error 5.9% against 5%); and the cell count, 22% above the
-requirements' 36,000 at the lowest T the architecture accepts.
+What is open, each with its figure in `signoff/pending`: the rtl check on this
+netlist, where flip-flops that synthesis merged (the odd LMS engine's valid
+pipeline, the tap banks' read flags) leave the registers they enable
+unmatched; synthesis now keeps them apart, and on that netlist (run 08) the
+rtl check passes, but run 08 has not reached sign-off; global-route overflow
+of 2; the stage margins (the clock tree stage loses 1.1 ns to global routing
+against 0.6 ns); the correlation check (median error 5.9% against 5%); and the
+cell count, 22% above the requirements' 36,000 at the lowest T the
+architecture accepts.
 
 Documents
 ---------
