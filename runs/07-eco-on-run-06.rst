@@ -129,7 +129,9 @@ the ECO does not change, so its result stands as recorded for run 06 and was
 not run again. After round 3, ``make clocks`` ran again before the sign-off
 run (no clock-tree pin over 1.5 ns), and ``make margins`` ran on its sign-off
 report: it fails only at the clock tree stage, as before, and detailed routing
-gains 0.549 ns to sign-off. check-gates was not run again on round 3's views.
+gains 0.549 ns to sign-off. ``make check-gates`` passed again on round 3's
+final netlist (8 chains, 6,394 flops, no mismatch; the reset simulation), and
+each of its checks failed on its damaged input as it must.
 
 Diagnosis
 ---------

@@ -22,7 +22,10 @@ Status
 The design is not signed off. RTL freeze is declared at commit 57c676a: after
 it, an RTL change needs a reason from a report, a review or a failing test. The
 outline derived from the frozen netlist of run 06 is 3220.00 um by 1074.40 um
-(3.460 mm2, specification, Floorplan).
+(3.460 mm2, specification, Floorplan). The flow as committed keeps equal
+one-bit registers apart in synthesis, so from a clean checkout it builds run
+08's netlist (44,235 cells), from which the floorplan derives 3214.48 um by
+1071.68 um; the figures below stand on run 06's netlist.
 
 The layout figures below come from run 07 (`runs/07-eco-on-run-06.rst`): run
 06's netlist and layout (frozen RTL, flow of commit f64d527) through the
