@@ -34,9 +34,10 @@ moved, with the same RTL.
 
 The floorplan derives the outline from the netlist's area, so it is
 3214.48 by 1071.68 um (3.445 mm2) here, against 3220.00 by 1074.40 um for run
-06's netlist (specification, Floorplan); the [power] sources in
-``signoff/pcc.toml`` were generated again for it with
-``scripts/feed_points.tcl``.
+06's netlist (specification, Floorplan). The [power] sources in
+``signoff/pcc.toml`` still give run 06's outline, on which the landed layout
+stands; they must be generated again with ``scripts/feed_points.tcl`` before
+this netlist's sign-off run.
 
 What the tools said
 -------------------
@@ -50,13 +51,13 @@ place          204       +0.062 / 0                  +0.423     ideal clocks, 41
 chains         24        -2.370 / -55.1              +0.354     scan wires not repaired
 cts            316       +0.132 / 0                  +0.440     hold met at ss, tt, ff
 global_route   725       -0.808 / -49.5              +0.016     overflow 26, then 10; 44.24%
-detail_route  stopped                                         0 markers, then 1,517 in antenna round 1
+detail_route   stopped                                          0 markers, then 1,517 in antenna round 1
 =============  ========  ==========================  =========  ==========================
 
-Global routing overflowed by 26 edges before repair and 10 after, all in the
-row of global-routing cells along the tap banks' top edge (y 441.6 um) at
-their dout1 pins, as in run 06 (2 there). The south channel and the middle
-band are clear.
+Global routing overflowed by 26 edges before repair, in four global-routing
+cells (three along the tap banks' top edge at y 441.6 um, one at y 607.2 um in
+the middle band), and by 10 after it, in six cells all along the tap banks'
+top edge at their dout1 pins, where run 06 had 2. The south channel is clear.
 
 Detailed routing reached zero markers in 10 passes (43,932, 23,126, 21,515,
 2,638, 323, 47, 25, 3, 3, 0) in 51 minutes at 8 threads. The first antenna
