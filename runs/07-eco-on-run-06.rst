@@ -38,13 +38,13 @@ and 0. Antenna repair found 43 nets, put in 705 diodes (0 markers after 7
 passes), then 7 nets and 38 diodes (0 markers after 6 passes); 1 net was
 left. Round 1 took 51 minutes and ended at:
 
-=========  ===================================================
-core_clk   -0.120 ns, TNS -0.206 ns, 2 of 19,465 endpoints
-pclk       +0.293 ns
-hold       met at ss, tt and ff (worst +0.035 ns at ff)
-electrical 45 slew and 1 capacitance misses at ss
-antenna    1 net
-=========  ===================================================
+==========  ===================================================
+core_clk    -0.120 ns, TNS -0.206 ns, 2 of 19,465 endpoints
+pclk        +0.293 ns
+hold        met at ss, tt and ff (worst +0.035 ns at ff)
+electrical  45 slew and 1 capacitance misses at ss
+antenna     1 net
+==========  ===================================================
 
 Round 2 read round 1's extraction. It found 47 slew and 1 capacitance misses
 (20 resized, 4 buffers), 10 hold endpoints (12 buffers) and 95 setup

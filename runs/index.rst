@@ -11,18 +11,18 @@ Overflow is the global router's, DRC the detailed router's markers. Run 06
 run 07 is run 06's filled layout after three ECO rounds, signed off after the
 second and the third. Run 08 was stopped in detailed routing.
 
-==================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
-Run                 Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cells    Cell area
-==================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
-01-first-placement  beb105a  detailed place  -2.698    -117.0    -          -         -      116,717  0.846 mm2
-02-booth-mapping    b56a9f7  detailed place  -4.691    -1089.5   -          -         -      41,850   0.616 mm2
-03-adder-mapping    35bec55  detailed place  +0.008    0.0       -          -         -      45,115   0.613 mm2
-04-first-layout     17dec2d  GDS, sign-off   -1.936    -24.7     -0.126     68        2,607  45,115   0.642 mm2
-05-t24-closure-pass f90da7d  GDS, sign-off   -0.584    -16.9     met        35        0      44,394   0.623 mm2
-06-frozen-rtl       f64d527  GDS, sign-off   -0.859    -5.1      met        2         0      44,076   0.617 mm2
-07-eco-on-run-06    9e367ad  GDS, sign-off   +0.061   0.0       met        2         0      44,076   0.621 mm2
-08-registers-apart  3a61ef6  detailed route  +0.062    0.0       -          10        -      44,235   0.580 mm2
-==================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
+===================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
+Run                  Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cells    Cell area
+===================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
+01-first-placement   beb105a  detailed place  -2.698    -117.0    -          -         -      116,717  0.846 mm2
+02-booth-mapping     b56a9f7  detailed place  -4.691    -1089.5   -          -         -      41,850   0.616 mm2
+03-adder-mapping     35bec55  detailed place  +0.008    0.0       -          -         -      45,115   0.613 mm2
+04-first-layout      17dec2d  GDS, sign-off   -1.936    -24.7     -0.126     68        2,607  45,115   0.642 mm2
+05-t24-closure-pass  f90da7d  GDS, sign-off   -0.584    -16.9     met        35        0      44,394   0.623 mm2
+06-frozen-rtl        f64d527  GDS, sign-off   -0.859    -5.1      met        2         0      44,076   0.617 mm2
+07-eco-on-run-06     9e367ad  GDS, sign-off   +0.061    0.0       met        2         0      44,076   0.621 mm2
+08-registers-apart   3a61ef6  detailed route  +0.062    0.0       -          10        -      44,235   0.580 mm2
+===================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 
 Cells are counted after synthesis; cell area is the placed standard-cell area
 with taps, as the utilization figure counts it.
