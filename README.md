@@ -31,8 +31,8 @@ The layout figures below come from run 07 (`runs/07-eco-on-run-06.rst`): run
 06's netlist and layout (frozen RTL, flow of commit f64d527) through the
 filled database, then three ECO rounds with the flow of commits 394b8da,
 eda7dca and 9e367ad, and the sign-off run on those final views in a clone of
-9e367ad with this commit's pending rows. Bench, coverage and mutant figures
-are from that sign-off run. Timing is at ss_100C_1v60 with 5% OCV and the
+9e367ad with the sign-off rows of this commit's pending list. Bench, coverage
+and mutant figures are from that sign-off run. Timing is at ss_100C_1v60 with 5% OCV and the
 clock uncertainties. Run 08 (`runs/08-registers-apart.rst`), the same RTL
 with its one-bit registers kept apart in synthesis, whose rtl check passes,
 was stopped in detailed routing.
