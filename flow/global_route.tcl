@@ -71,10 +71,15 @@ detailed_placement -max_displacement {2000 400}
 global_route -congestion_iterations 15 -congestion_report_file $folder/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 
-# Leave antennas to the detailed routing stage, which repairs the nets that its wires
-# break. Diode repair here (5 rounds, ratio margin 30) put in 587 jumpers and 3,731
-# diodes on estimated wires, moved 53,800 cells to legalize them and spent over half an
-# hour rerouting without ending.
+# Repair antennas on the global routes, so that the detailed router routes the diodes
+# with everything else. Jumpers first: they take a sink's last wire up a layer and add
+# no cell (on run 09's global routes, 723 nets to 458 with 368 jumpers); diodes then
+# take the rest (458 nets to 45 with 2,836 diodes, four minutes). The same repair after
+# detailed routing put in 3,175 diodes at once, and the router still had 99 markers
+# after 15 passes and two hours (run 09). The routing stage repairs what the detailed
+# wires still break.
+repair_antennas $diode_cell -ratio_margin 10 -jumper_only
+repair_antennas $diode_cell -ratio_margin 10
 check_placement -verbose
 global_connect
 
