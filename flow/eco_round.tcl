@@ -51,8 +51,10 @@ repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 20 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
-# Split the routed wires that still break the slew limit at a far load (flow/eco_split.tcl)
+# Split the routed wires that still break the slew limit at a far load, and the long
+# wires on the paths that still fail setup (flow/eco_split.tcl)
 puts "eco: [split_long_wires] long wires split"
+puts "eco: [split_setup_wires] long wires on failing setup paths split"
 
 # The new nets have no routed parasitics: check slew and load again with every net
 # estimated from placement. In run 05 a wire buffer put in here drove 1,366 um of

@@ -1,4 +1,4 @@
-# Split routed wires that break the slew limit at their far loads
+# Split routed wires that break the slew limit at their far loads or slow a failing path
 #
 # repair_design judges a wire by its Steiner estimate. On run 06's layout two routed
 # wires, 743 um from place10025 to u_bank_de.u_sram/din0[7] and 1.15 mm from wire11747 to
@@ -11,6 +11,7 @@
 
 set split_buffer sky130_fd_sc_hd__buf_8
 set split_min_length 300.0
+set split_setup_slew 0.6
 
 # Pin names over the slew limit, from report_check_types; outputs and diodes left out
 proc slew_violating_loads {} {
@@ -45,8 +46,50 @@ proc pin_location {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]]
 }
 
-proc split_long_wires {} {
+# Split a net with a buffer at the middle of the span from its driver to one load pin;
+# the buffer drives every load of the net in the far half. Returns 1 if it split.
+proc split_toward {net_name load_pin label} {
   global split_buffer split_min_length
+  set net [get_nets -quiet $net_name]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    return 0
+  }
+  set from [pin_location $drivers]
+  set to [pin_location $load_pin]
+  if {![llength $from] || ![llength $to]} {
+    return 0
+  }
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$span < $split_min_length} {
+    return 0
+  }
+  set far {}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set at [pin_location $load]
+    if {![llength $at]} continue
+    lassign $at x y
+    if {abs($x - $x0) + abs($y - $y0) > $span / 2.0} {
+      lappend far $load
+    }
+  }
+  if {![llength $far]} {
+    return 0
+  }
+  set middle [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  set index $::split_count
+  insert_buffer -buffer_cell $split_buffer -net $net_name -load_pins $far -location $middle \
+    -buffer_name eco_split_$::env(ECO_ROUND)_$index -net_name eco_split_net_$::env(ECO_ROUND)_$index
+  puts [format "eco: split %s at (%.1f, %.1f) um, %.0f um from its driver to %s, %d far loads (%s)" \
+    $net_name {*}$middle $span [get_full_name $load_pin] [llength $far] $label]
+  incr ::split_count
+  return 1
+}
+set split_count 0
+
+proc split_long_wires {} {
   set done {}
   set inserted 0
   foreach name [slew_violating_loads] {
@@ -61,31 +104,35 @@ proc split_long_wires {} {
     set net_name [get_full_name $net]
     if {[lsearch -exact $done $net_name] >= 0} continue
     lappend done $net_name
-    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $drivers] != 1} continue
-    set from [pin_location $drivers]
-    set to [pin_location $pin]
-    if {![llength $from] || ![llength $to]} continue
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    if {$span < $split_min_length} continue
-    set far {}
-    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
-      set at [pin_location $load]
-      if {![llength $at]} continue
-      lassign $at x y
-      if {abs($x - $x0) + abs($y - $y0) > $span / 2.0} {
-        lappend far $load
+    incr inserted [split_toward $net_name $pin slew]
+  }
+  return $inserted
+}
+
+# Split the long wires on the worst path to each endpoint that still fails setup. Sizing
+# alone left run 10's last endpoint at -0.053 ns after three rounds, on a path whose
+# buffer drove 0.31 pF and reached its far load 0.98 ns later, with 1.22 ns of slew there.
+# A wire counts if its load lies more than split_min_length from its driver and sees a
+# slew over split_setup_slew, the mark of a long wire; each net is split once a round.
+proc split_setup_wires {} {
+  global split_setup_slew
+  # Gather the wires first: inserting a buffer invalidates the paths found
+  set wires [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    # The path's pins run from the endpoint back to the launching clock's source; stop
+    # at the first pin that carries a clock, so that no clock-tree net is split
+    foreach pin [[$path_end path] pins] {
+      if {[llength [get_property $pin clocks]]} break
+      if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] < $split_setup_slew} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] && ![dict exists $wires [get_full_name $net]]} {
+        dict set wires [get_full_name $net] $pin
       }
     }
-    if {![llength $far]} continue
-    set middle [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
-    insert_buffer -buffer_cell $split_buffer -net $net_name -load_pins $far -location $middle \
-      -buffer_name eco_split_$::env(ECO_ROUND)_$inserted -net_name eco_split_net_$::env(ECO_ROUND)_$inserted
-    puts [format "eco: split %s at (%.1f, %.1f) um, %.0f um from its driver to %s, %d far loads" \
-      $net_name {*}$middle $span $name [llength $far]]
-    incr inserted
+  }
+  set inserted 0
+  dict for {net_name pin} $wires {
+    incr inserted [split_toward $net_name $pin setup]
   }
   return $inserted
 }
