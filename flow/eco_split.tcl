@@ -109,16 +109,18 @@ proc split_long_wires {} {
   return $inserted
 }
 
-# Split the long wires on the worst path to each endpoint that still fails setup. Sizing
-# alone left run 10's last endpoint at -0.053 ns after three rounds, on a path whose
+# Split the long wires on the worst path to each endpoint still below the ECO's setup
+# margin after sizing (the margin, since a path that sizing brings just to zero in this
+# session can fall below it once routed: run 10's third round saw none failing and ended
+# at -0.053 ns). Sizing alone left that endpoint at -0.053 ns after three rounds, on a path whose
 # buffer drove 0.31 pF and reached its far load 0.98 ns later, with 1.22 ns of slew there.
 # A wire counts if its load lies more than split_min_length from its driver and sees a
 # slew over split_setup_slew, the mark of a long wire; each net is split once a round.
 proc split_setup_wires {} {
-  global split_setup_slew
+  global split_setup_slew eco_setup_margin
   # Gather the wires first: inserting a buffer invalidates the paths found
   set wires [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
     # The path's pins run from the endpoint back to the launching clock's source; stop
     # at the first pin that carries a clock, so that no clock-tree net is split
     foreach pin [[$path_end path] pins] {
