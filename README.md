@@ -111,15 +111,18 @@ Building
 you want results to survive a new checkout. A stage is redone when the content
 of its inputs changes. `THREADS` sets the thread count (default 4), and
 `ANTENNA_ROUNDS` the rounds of antenna repair after detailed routing and in each
-ECO round (default 2; each round routes again: 25 to 45 minutes at 8 to 12
-threads after detailed routing on run 06's netlist, over two hours without
-ending on run 09's; about 10 minutes in an ECO round). The stamps hash the
+ECO round (default 2; each round routes again). Antennas are repaired first at
+global route, with jumpers and then diodes, so that the routing stage's rounds
+see few nets: 146 and 23 on run 10, 11 and 5 minutes at 12 threads (run 09,
+with no repair at global route, had 658 nets and did not end its first round
+in two hours). The stamps hash the
 inputs' content, not these settings: after a run with other values, remove the
 stage's stamp in `build/pcc/stamps`.
-`ECO_ROUNDS` bounds the ECO stage's rounds (default 3; a round repairs, routes
-the changes, repairs antennas and extracts again, 40 to 50 minutes at 6
-threads, and the stage stops once a round leaves no setup, hold, slew or load
-miss). `FINAL_FROM=9_fill` writes the final views without the ECO stage.
+`ECO_ROUNDS` bounds the ECO stage's rounds (default 3; a round repairs, splits
+long routed wires that break the slew limit or slow a path below the setup
+margin, routes the changes, repairs antennas and extracts again, 10 to 40
+minutes at 12 threads on run 10, and the stage stops once a round leaves no
+setup, hold, slew or load miss). `FINAL_FROM=9_fill` writes the final views without the ECO stage.
 
 | Target | Result |
 |---|---|
