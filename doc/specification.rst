@@ -581,31 +581,26 @@ in 30 minutes), so the clock tree stage's margin must cover global and detailed
 routing, and the ECO stage repairs the routed design to 0.1 ns with extracted
 parasitics. The losses below are the fall of the worst ``core_clk`` setup slack
 at ss_100C_1v60 from each stage to the next, as measured on the layout of the
-frozen RTL (run record 'The frozen RTL on the derived outline') and its three
-ECO rounds (run record 'The ECO stage on run 06'). The first stage times with
-ideal clocks, the next with propagated clocks, then with global-route
-estimates, with extracted parasitics (that layout's routing stage used the
-kit's nominal rules; the flow now extracts each corner with the rules that
-the sign-off command uses), and last with the sign-off command's own
-extraction at maximum RC, after the ECO rounds.
+frozen RTL with its one-bit registers kept apart, antennas repaired at global
+route and three ECO rounds (run record 'Antenna repair at global route'). The
+first stage times with ideal clocks, the next with propagated clocks, then
+with global-route estimates, then with the flow's extraction at maximum RC,
+and last with the sign-off command's own extraction, after the ECO rounds.
 
 ==============  ============  =====================================
 Stage           Setup margin  Measured loss to the next stage
 ==============  ============  =====================================
-placement       0.30 ns       -0.061 ns, a gain (+0.140 to +0.201)
-clock tree      0.60 ns       1.106 ns (+0.201 to -0.905)
-global route    0.00 ns       -0.417 ns, a gain (-0.905 to -0.488)
-detailed route  0.00 ns       -0.549 ns, a gain with the ECO (-0.488 to +0.061)
+placement       0.30 ns       0.046 ns (+0.315 to +0.269)
+clock tree      0.60 ns       0.986 ns (+0.269 to -0.717)
+global route    0.00 ns       -0.169 ns, a gain (-0.717 to -0.548)
+detailed route  0.00 ns       -0.603 ns, a gain with the ECO (-0.548 to +0.055)
 sign-off        0.00 ns       none, the slack is final
 ==============  ============  =====================================
 
-The clock tree stage's margin falls 0.51 ns short of the loss to global
-routing. Against the slow corner's own extraction (maximum rules) the
-global-route estimate of the 500 worst paths is 2.3% above extraction on
-average on that layout, and the global routes are 27% longer than the detailed
-ones. On run 08's netlist with the present floorplan (run record 'The tap
-banks' obstructions on a routing cell boundary') the clock tree stage loses
-0.986 ns, and a margin of 1.1 ns left its slack and that of global routing
-where they were (+0.269 and -0.712 ns): the repair with estimated wires reaches
-no further, and the ECO rounds repair what routing takes after that. ``make
+The clock tree stage's margin falls 0.39 ns short of the loss to global
+routing. On the same netlist a margin of 1.1 ns left the clock tree stage's
+slack and that of global routing where they were (+0.269 and -0.712 ns; run
+record 'The tap banks' obstructions on a routing cell boundary'): the repair
+with estimated wires reaches no further, and the ECO rounds repair what
+routing takes after that. ``make
 margins`` fails until the margins cover the losses.

@@ -12,7 +12,8 @@ run 07 is run 06's filled layout after three ECO rounds, signed off after the
 second and the third. Run 08 was stopped in detailed routing. Run 09 is run
 08's netlist on a floorplan whose tap banks' obstructions end on a routing
 cell boundary, routed without antenna repair and signed off without its ECO
-stage, for time.
+stage, for time. Run 10 is run 09's clock-tree database with antennas
+repaired at global route, through the ECO rounds.
 
 ===================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 Run                  Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cells    Cell area
@@ -26,6 +27,7 @@ Run                  Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Ove
 07-eco-on-run-06     9e367ad  GDS, sign-off   +0.061    0.0       met        2         0      44,076   0.621 mm2
 08-registers-apart   3a61ef6  detailed route  +0.062    0.0       -          10        -      44,235   0.580 mm2
 09-banks-on-gcells   786f0ba  GDS, sign-off   -0.302    -4.9      met        0         0      44,235   0.609 mm2
+10-antenna-repair    a59823e  GDS, sign-off   +0.055    0.0       met        0         0      44,235   0.622 mm2
 ===================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 
 Cells are counted after synthesis; cell area is the placed standard-cell area

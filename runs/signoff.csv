@@ -2,16 +2,16 @@ name,figure,value
 pcc,bench_latency_cycles,9
 pcc,bench_sample_cycles,16
 pcc,bench_taps_per_branch,24
-pcc,cell_area_um2,587739
+pcc,cell_area_um2,600441
 pcc,core_area_um2,3.44489e+06
 pcc,die_area_um2,3.44489e+06
-pcc,excepted_endpoints,2872
+pcc,excepted_endpoints,2876
 pcc,exceptions,10
-pcc,hold_slack_ns,0.025703
+pcc,hold_slack_ns,0.024749
 pcc,max_delays_ns,22.5
 pcc,period_ns,12.5
-pcc,power_mw,113.227
-pcc,setup_slack_ns,-0.302027
+pcc,power_mw,113.538
+pcc,setup_slack_ns,0.054705
 pcc,synth_cells,44227
-pcc,timed_endpoints,29902
-pcc,wire_length_um,3.44542e+06
+pcc,timed_endpoints,29904
+pcc,wire_length_um,3.4575e+06

@@ -11,7 +11,7 @@ clock.
 
 ![Routed layout](runs/images/routed.png)
 
-The picture shows the routed design of run 09 before its ECO stage: the
+The picture shows the routed design of run 10 after its ECO rounds: the
 delay-line macros along the north edge, the tap banks along the south edge with
 the routing channel below them, and the logic in the band between the rows and
 in the centre of the south row.
@@ -25,66 +25,63 @@ flow as committed synthesizes the frozen RTL to 44,235 cells with equal one-bit
 registers kept apart, and derives from that netlist an outline of 3214.48 um by
 1071.68 um (3.445 mm2, specification, Floorplan).
 
-The figures below come from run 09 (`runs/09-banks-on-gcells.rst`): the flow
-of commit 786f0ba to global route at 3 threads and from there at 12, routed
-without antenna repair rounds (`ANTENNA_ROUNDS=0`) and signed off from the
-filled database without the ECO stage (`FINAL_FROM=9_fill`), both for time:
-the first antenna round had not ended after two hours. The sign-off run
-(`signoff run --record`, -j 14) ran in a clean clone of commit 2ba3b65; its
+The figures below come from run 10 (`runs/10-antenna-repair.rst`):
+run 09's stages up to the clock tree, then the flow of commit a59823e from
+global route on (antennas repaired at global route, ECO rounds with setup
+splits), at 4 threads for global route and 12 after. The sign-off run
+(`signoff run --record`, -j 14) ran in a clean clone of commit e79e107; its
 figures are in `runs/signoff.csv`. Timing is at ss_100C_1v60 with 5% OCV and
-the clock uncertainties. Run 07 (`runs/07-eco-on-run-06.rst`), the previous
-netlist after three ECO rounds, is the best closure so far: +0.061 ns at ss,
-no slew, load or antenna miss, and only the rtl check open, which this netlist
-passes.
+the clock uncertainties.
 
-| Target | Specification | Measured (run 09 unless named) | State |
+| Target | Specification | Measured (run 10 unless named) | State |
 |---|---|---|---|
 | core_clk, placed, ideal clocks | WNS -0.63 ns or better | +0.315 ns | met |
 | core_clk after the clock tree | 12.5 ns, 0.6 ns margin | +0.269 ns, no endpoint fails | met, margin not reached |
-| core_clk, routed, sign-off extraction | 12.5 ns | -0.302 ns at ss (func, 37 endpoints), +0.430 ns (shift), without the ECO; run 07: +0.061 ns after three ECO rounds | open |
+| core_clk, routed, sign-off extraction | 12.5 ns | +0.055 ns at ss (func), +0.495 ns (shift), after three ECO rounds | met |
 | pclk, sign-off | 20 ns | met | met |
-| Hold, every corner, sign-off | no violation | met at ss, tt and ff, both modes (+0.026 ns at ff) | met |
+| Hold, every corner, sign-off | no violation | met at ss, tt and ff, both modes (+0.025 ns at ff) | met |
 | Cells after synthesis | about 36,000 | 44,235 (frozen RTL) | open: planned size corrected to about 44,500 |
-| Utilization (cells over core outside macros and keep-outs) | 45% routed | 44.07% routed, before the ECO | met |
+| Utilization (cells over core outside macros and keep-outs) | 45% routed | 44.99% after the ECO rounds | met |
 | Outline | 3:1, from the frozen netlist | 3214.48 x 1071.68 um | met |
 | Global-route overflow | none | 0 before and after repair | met |
 | Detailed-route violations | none | 0 markers; sign-off routing and LVS pass | met |
 | DRC (the kit's deck) | clean | clean; density not checked | met |
-| Antenna violations | none | 658 nets (routed without repair rounds); run 07: none | open |
-| Slew and load | within the limits | 40 slew and 7 load pins over at ss, before the ECO; run 07: met | open |
-| Clock-pin slew at typical | at most 150 ps | passes | met |
-| Correlation, global route against extraction | median within 5%, 95% within 10% | median 3.06%, 100% within 10% | met |
-| Stage margins | each stage's margin covers its loss | clock tree loses 0.986 ns against 0.60 | open |
+| Antenna violations | none | none (run 09: 658 nets) | met |
+| Slew and load | within the limits | one pin over: a tap bank's din0[15], 1.66 ns at ss against 1.5 | open |
+| Clock-pin slew at typical | at most 150 ps | 156.14 ps at the 13 sinks of one leaf (run 09: 141.06 ps) | open |
+| Correlation, global route against extraction | median within 5%, 95% within 10% | median 6.53%, 100% within 10% (run 09: 3.06%) | open |
+| Stage margins | each stage's margin covers its loss | clock tree loses 0.986 ns against 0.60; the other stages within | open |
 | Sample interval | 16 cycles | 16.00 (`workload`) | met |
 | Taps per branch | 24 to 40 | 24 | met |
 | Latency, received to cancelled | at most 20 cycles | 9 | met |
 | Bench | every run passes | 15 of 15 items | met |
 | Coverage | 90% of lines and branches | 99.3% lines, 99.3% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | met |
-| Power, IR drop | - | 113.2 mW, 11.4 mV (0.63%) from the straps' ends | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; slack, electrical and antenna fail, each listed in `signoff/pending` (run 07: OPEN, 27 passed) | open |
+| Power, IR drop | - | 113.5 mW, 11.4 mV (0.63%) from the straps' ends | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed; clocks and electrical open, each listed in `signoff/pending` | open |
 
 What is closed: the specification, interface and review table; T = 24 by the
 size rule, with the planned size corrected; the bit-exact model and the bench,
 which passes with coverage and mutants in CI; the RTL, frozen; the constraints
 for both modes; the outline from the frozen netlist; placement and clock-tree
 timing; global routing without overflow; routing without shorts, LVS and DRC
-clean; the rtl comparison, equivalence and gate simulation; hold at every
-corner; clock-pin slew; IR drop and power; the correlation; the flow from
-synthesis to GDS, with scan chains, clock trees, slew, load and hold repair at
-all three corners, antenna repair after routing, and an ECO stage that repairs
-with the extracted parasitics, splits long routed wires and routes its changes
-in rounds; the project's own checks, each seen to fail on a damaged input.
+clean; antennas; setup after routing (+0.055 ns); the rtl comparison, equivalence and gate
+simulation; hold at every corner; IR drop and power; the flow from synthesis
+to GDS, with scan chains, clock trees, slew, load and hold repair at all three
+corners, antenna repair at global route and after routing, and an ECO stage
+that repairs with the extracted parasitics, splits long routed wires and
+routes its changes in rounds; the project's own checks, each seen to fail on
+a damaged input.
 
-What is open, each with its figure in `signoff/pending`: on run 09's layout
-setup (-0.302 ns), slew and load, and 658 antenna nets, because it was routed
-without antenna rounds and signed off without the ECO rounds, which closed all
-three on run 07; the antenna rounds of the routing stage, whose router does
-not converge after the diodes on this netlist (99 markers after 15 passes and
-two hours, the last passes on one thread); the stage margins (the clock tree
-stage loses 0.99 ns to global routing against 0.6 ns, and a larger margin did
-not change its slack); and the cell count, 23% above the requirements'
-36,000 at the lowest T the architecture accepts.
+What is open, each with its figure in `signoff/pending`: the clock-pin slew at tt on one
+clock leaf under a tap bank (156.14 ps against 150, its wire and three
+antenna diodes); the slew at one tap bank input, `din0[15]` (1.66 ns against
+1.5), whose route goes round the bank; the correlation (median 6.53% against
+5% on run 10, 3.06% on run 09; the per-layer RC has not been fitted again to
+the new routing); the stage margins (the clock tree stage loses 0.99 ns to
+global routing against 0.6 ns, and a larger margin did not change its
+slack); and the cell count, 23% above the requirements' 36,000 at the lowest
+T the architecture accepts.
 
 Documents
 ---------
