@@ -6,6 +6,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/eco_split.tcl
+source [file dirname [info script]]/eco_clock.tcl
 
 set input $::env(ECO_INPUT)
 set round $::env(ECO_ROUND)
@@ -40,6 +41,10 @@ set before_insts [dict create]
 foreach inst [$block getInsts] {
   dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# Bring the far sinks of clock-tree leaves to nearer leaves (flow/eco_clock.tcl); the
+# leaves that change are routed again with the rest of the round's changes
+puts "eco: [rehome_far_clock_sinks] clock sinks moved to nearer leaves"
 
 # Repair slew, capacitance, hold and setup with the routed parasitics. Setup is repaired
 # by sizing and pin swaps on every failing endpoint: a net that a buffer splits has no

@@ -5,8 +5,8 @@
 # u_tap_access.read_data[24], carried 0.33 and 0.44 pF, about twice their estimate, and
 # kept 1.73 to 1.83 ns of slew at the load (limit 1.5 ns) through two ECO rounds. Here,
 # with the routed parasitics loaded, each load pin over the slew limit that lies more
-# than split_min_length from its driver gets a buffer at the middle of that span, which
-# drives every load of the net in the far half. insert_buffer crashed (SIGSEGV in
+# than split_min_length from its driver, along the net's routed wire, gets a buffer half
+# way along that wire, which drives every load of the net in the far half. insert_buffer crashed (SIGSEGV in
 # makeNewInstName) unless given the buffer's and the net's names.
 
 set split_buffer sky130_fd_sc_hd__buf_8
@@ -46,8 +46,127 @@ proc pin_location {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]]
 }
 
-# Split a net with a buffer at the middle of the span from its driver to one load pin;
-# the buffer drives every load of the net in the far half. Returns 1 if it split.
+# The routed wire of a net as a graph: each point of its paths (um) is a node, each
+# segment an edge; vias join the layers at one point. Returns the distance along the
+# wire from the node nearest to the driver to every node it reaches, and each node's
+# parent on the way, or nothing for a net without a wire or with too many segments.
+proc routed_distances {net_name from} {
+  set dbnet [sta::sta_to_db_net [get_nets $net_name]]
+  set wire [$dbnet getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    return {}
+  }
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set segments {}
+  set points [dict create]
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
+        $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      set point [list [expr {$x / double($scale)}] [expr {$y / double($scale)}]]
+      dict set points $point 1
+      if {[llength $previous] && $previous ne $point} {
+        lappend segments [list $previous $point]
+      }
+      set previous $point
+    }
+  }
+  $decoder -delete
+  if {![llength $segments] || [llength $segments] > 1000} {
+    return {}
+  }
+  # A branch may start part way along another path's segment: cut each segment at the
+  # points that lie on it
+  set adjacent [dict create]
+  foreach segment $segments {
+    lassign $segment a b
+    lassign $a xa ya
+    lassign $b xb yb
+    set cuts [list [list 0.0 $a] [list 1.0 $b]]
+    set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    foreach point [dict keys $points] {
+      lassign $point x y
+      if {$x < min($xa, $xb) || $x > max($xa, $xb) || $y < min($ya, $yb) || $y > max($ya, $yb)} continue
+      if {$point eq $a || $point eq $b} continue
+      # Only points on the segment's line (the paths are Manhattan)
+      if {($xa == $xb && $x != $xa) || ($ya == $yb && $y != $ya)} continue
+      lappend cuts [list [expr {(abs($x - $xa) + abs($y - $ya)) / $length}] $point]
+    }
+    set cuts [lsort -real -index 0 $cuts]
+    for {set i 1} {$i < [llength $cuts]} {incr i} {
+      set p [lindex $cuts $i-1 1]
+      set q [lindex $cuts $i 1]
+      dict lappend adjacent $p $q
+      dict lappend adjacent $q $p
+    }
+  }
+  set start [nearest_node [dict keys $adjacent] $from]
+  # Dijkstra's search; the graphs are small
+  set distance [dict create $start 0.0]
+  set parent [dict create]
+  set open [dict create $start 0.0]
+  while {[dict size $open]} {
+    set node {}
+    dict for {candidate d} $open {
+      if {$node eq {} || $d < $best} {
+        set node $candidate
+        set best $d
+      }
+    }
+    dict unset open $node
+    foreach next [dict get $adjacent $node] {
+      set d [expr {$best + abs([lindex $next 0] - [lindex $node 0]) + abs([lindex $next 1] - [lindex $node 1])}]
+      if {![dict exists $distance $next] || $d < [dict get $distance $next]} {
+        dict set distance $next $d
+        dict set parent $next $node
+        dict set open $next $d
+      }
+    }
+  }
+  return [list $distance $parent]
+}
+
+proc nearest_node {nodes at} {
+  lassign $at x y
+  set nearest {}
+  foreach node $nodes {
+    set d [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+    if {$nearest eq {} || $d < $nearest_distance} {
+      set nearest $node
+      set nearest_distance $d
+    }
+  }
+  return $nearest
+}
+
+# The point half way along the wire from the driver to a node
+proc routed_middle {distance parent node} {
+  set half [expr {[dict get $distance $node] / 2.0}]
+  while {[dict exists $parent $node]} {
+    set up [dict get $parent $node]
+    set d_up [dict get $distance $up]
+    if {$d_up <= $half} {
+      set fraction [expr {($half - $d_up) / max(1e-9, [dict get $distance $node] - $d_up)}]
+      return [list [expr {[lindex $up 0] + $fraction * ([lindex $node 0] - [lindex $up 0])}] \
+                   [expr {[lindex $up 1] + $fraction * ([lindex $node 1] - [lindex $up 1])}]]
+    }
+    set node $up
+  }
+  return $node
+}
+
+# Split a net with a buffer half way from its driver to one load pin; the buffer drives
+# every load of the net in the far half. The span is measured along the routed wire where
+# the net has one (run 10: u_bank_do.u_sram din0[15] stood 290 um from its driver, but
+# its wire went round the whole bank, 1.6 mm, and kept 1.66 ns of slew at ss), else
+# between the pins. Returns 1 if it split.
 proc split_toward {net_name load_pin label} {
   global split_buffer split_min_length
   set net [get_nets -quiet $net_name]
@@ -62,28 +181,55 @@ proc split_toward {net_name load_pin label} {
   }
   lassign $from x0 y0
   lassign $to x1 y1
-  set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  if {$span < $split_min_length} {
-    return 0
-  }
-  set far {}
+  set loads {}
   foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
     set at [pin_location $load]
-    if {![llength $at]} continue
-    lassign $at x y
-    if {abs($x - $x0) + abs($y - $y0) > $span / 2.0} {
-      lappend far $load
+    if {[llength $at]} {
+      lappend loads $load $at
     }
   }
-  if {![llength $far]} {
+  # Along the wire, if the wire reaches both pins (within 5 um of a point of it)
+  set routed [routed_distances $net_name $from]
+  set along 0
+  if {[llength $routed]} {
+    lassign $routed distance parent
+    set start [nearest_node [dict keys $distance] $from]
+    set end [nearest_node [dict keys $distance] $to]
+    if {abs([lindex $start 0] - $x0) + abs([lindex $start 1] - $y0) < 5.0 &&
+        abs([lindex $end 0] - $x1) + abs([lindex $end 1] - $y1) < 5.0} {
+      set along 1
+    }
+  }
+  if {$along} {
+    set span [dict get $distance $end]
+    set middle [routed_middle $distance $parent $end]
+    set far {}
+    foreach {load at} $loads {
+      set node [nearest_node [dict keys $distance] $at]
+      if {[dict get $distance $node] > $span / 2.0} {
+        lappend far $load
+      }
+    }
+  } else {
+    set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set middle [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+    set far {}
+    foreach {load at} $loads {
+      lassign $at x y
+      if {abs($x - $x0) + abs($y - $y0) > $span / 2.0} {
+        lappend far $load
+      }
+    }
+  }
+  if {$span < $split_min_length || ![llength $far]} {
     return 0
   }
-  set middle [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
   set index $::split_count
   insert_buffer -buffer_cell $split_buffer -net $net_name -load_pins $far -location $middle \
     -buffer_name eco_split_$::env(ECO_ROUND)_$index -net_name eco_split_net_$::env(ECO_ROUND)_$index
-  puts [format "eco: split %s at (%.1f, %.1f) um, %.0f um from its driver to %s, %d far loads (%s)" \
-    $net_name {*}$middle $span [get_full_name $load_pin] [llength $far] $label]
+  puts [format "eco: split %s at (%.1f, %.1f) um, %.0f um %s from its driver to %s, %d far loads (%s)" \
+    $net_name {*}$middle $span [expr {$along ? "along its wire" : "by the pins"}] \
+    [get_full_name $load_pin] [llength $far] $label]
   incr ::split_count
   return 1
 }
@@ -114,16 +260,24 @@ proc split_long_wires {} {
 # session can fall below it once routed: run 10's third round saw none failing and ended
 # at -0.053 ns). Sizing alone left that endpoint at -0.053 ns after three rounds, on a path whose
 # buffer drove 0.31 pF and reached its far load 0.98 ns later, with 1.22 ns of slew there.
-# A wire counts if its load lies more than split_min_length from its driver and sees a
-# slew over split_setup_slew, the mark of a long wire; each net is split once a round.
+# A wire counts if its load lies more than split_min_length from its driver along the
+# wire and sees a slew over split_setup_slew, the mark of a long wire; each net is split
+# once a round.
 proc split_setup_wires {} {
   global split_setup_slew eco_setup_margin
   # Gather the wires first: inserting a buffer invalidates the paths found
   set wires [dict create]
+  # Take every path's pins before asking for any pin's properties: a query that brings
+  # the timing up to date frees the paths found (a probe crashed in Path::vertex after
+  # nineteen wire splits)
+  set paths {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+    lappend paths [[$path_end path] pins]
+  }
+  foreach pins $paths {
     # The path's pins run from the endpoint back to the launching clock's source; stop
     # at the first pin that carries a clock, so that no clock-tree net is split
-    foreach pin [[$path_end path] pins] {
+    foreach pin $pins {
       if {[llength [get_property $pin clocks]]} break
       if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] < $split_setup_slew} continue
       set net [get_nets -quiet -of_objects $pin]
