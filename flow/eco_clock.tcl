@@ -85,18 +85,42 @@ proc rehome_far_clock_sinks {} {
     puts [format "eco: clock sink %s moved from %s (%.0f um from its driver) to %s (%.0f um)" \
       [get_full_name $pin] $from $distance $to $new_distance]
   }
-  set removed 0
+  set removed {}
   foreach name [dict keys $changed] {
     foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction==input"] {
       set cell [get_cells -of_objects $pin]
       if {[get_property $cell ref_name] eq $diode_cell} {
+        lappend removed [get_full_name $cell]
         delete_instance $cell
-        incr removed
       }
     }
   }
-  if {$removed} {
-    puts "eco: $removed antenna diodes removed from the changed clock leaves"
+  if {[llength $removed]} {
+    close_diode_numbering $removed
+    puts "eco: [llength $removed] antenna diodes removed from the changed clock leaves"
   }
   return [llength $moves]
+}
+
+# Give the last-numbered diodes the names of the removed ones. repair_antennas numbers
+# its diodes on from the first free ANTENNA_N and stops with SIGSEGV when a later name
+# is taken (run 11's first round, after three diodes had been removed).
+proc close_diode_numbering {removed} {
+  set block [ord::get_db_block]
+  set numbers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+      lappend numbers $number
+    }
+  }
+  set numbers [lsort -integer -decreasing $numbers]
+  set gaps [lsort -integer [lmap name $removed {
+    expr {[regexp {^ANTENNA_(\d+)$} $name -> number] ? $number : [continue]}
+  }]]
+  foreach gap $gaps {
+    set last [lindex $numbers 0]
+    if {$last eq "" || $last < $gap} break
+    set numbers [lrange $numbers 1 end]
+    [$block findInst ANTENNA_$last] rename ANTENNA_$gap
+  }
 }

@@ -79,7 +79,11 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  # Search further for a cell that found no site nearby
+  puts "eco: legalization failed ($message), searching further"
+  detailed_placement -max_displacement {2000 400}
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -5,9 +5,9 @@
 # u_tap_access.read_data[24], carried 0.33 and 0.44 pF, about twice their estimate, and
 # kept 1.73 to 1.83 ns of slew at the load (limit 1.5 ns) through two ECO rounds. Here,
 # with the routed parasitics loaded, each load pin over the slew limit that lies more
-# than split_min_length from its driver, along the net's routed wire, gets a buffer half
-# way along that wire, which drives every load of the net in the far half. insert_buffer crashed (SIGSEGV in
-# makeNewInstName) unless given the buffer's and the net's names.
+# than split_min_length from its driver gets a buffer half way, which drives every load
+# of the net in the far half. insert_buffer crashed (SIGSEGV in makeNewInstName) unless
+# given the buffer's and the net's names.
 
 set split_buffer sky130_fd_sc_hd__buf_8
 set split_min_length 300.0
@@ -162,11 +162,65 @@ proc routed_middle {distance parent node} {
   return $node
 }
 
+# Macro boxes with their keep-out, and the core, in um
+proc placement_bounds {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set scale [expr {double([$block getDbUnitsPerMicron])}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macros [list [expr {[$box xMin] / $scale - $macro_halo}] [expr {[$box yMin] / $scale - $macro_halo}] \
+                         [expr {[$box xMax] / $scale + $macro_halo}] [expr {[$box yMax] / $scale + $macro_halo}]]
+  }
+  set core [$block getCoreArea]
+  return [list $macros [list [expr {[$core xMin] / $scale}] [expr {[$core yMin] / $scale}] \
+                             [expr {[$core xMax] / $scale}] [expr {[$core yMax] / $scale}]]]
+}
+
+proc containing_macro {point} {
+  lassign $point x y
+  foreach box [lindex $::split_bounds 0] {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return $box
+    }
+  }
+  return {}
+}
+
+proc inside_macro {point} {
+  return [expr {[llength [containing_macro $point]] > 0}]
+}
+
+# Move a point out of any macro's keep-out to the nearest side, and into the core. In
+# run 11's second round, legalization failed on two buffers put inside macros.
+proc placeable_point {point} {
+  lassign [lindex $::split_bounds 1] core_x0 core_y0 core_x1 core_y1
+  for {set step 0} {$step < 4} {incr step} {
+    lassign $point x y
+    set point [list [expr {min(max($x, $core_x0 + 5.0), $core_x1 - 5.0)}] [expr {min(max($y, $core_y0 + 5.0), $core_y1 - 5.0)}]]
+    set box [containing_macro $point]
+    if {![llength $box]} break
+    lassign $point x y
+    lassign $box x0 y0 x1 y1
+    set sides [list [list [expr {$x - $x0}] [list [expr {$x0 - 1.0}] $y]] [list [expr {$x1 - $x}] [list [expr {$x1 + 1.0}] $y]] \
+                    [list [expr {$y - $y0}] [list $x [expr {$y0 - 1.0}]]] [list [expr {$y1 - $y}] [list $x [expr {$y1 + 1.0}]]]]
+    set point [lindex [lsort -real -index 0 $sides] 0 1]
+  }
+  return $point
+}
+
 # Split a net with a buffer half way from its driver to one load pin; the buffer drives
-# every load of the net in the far half. The span is measured along the routed wire where
-# the net has one (run 10: u_bank_do.u_sram din0[15] stood 290 um from its driver, but
-# its wire went round the whole bank, 1.6 mm, and kept 1.66 ns of slew at ss), else
-# between the pins. Returns 1 if it split.
+# every load of the net in the far half. The span is the longer of the pins' distance
+# and the routed wire's length to that pin, since a wire can go round a macro (run 10:
+# u_bank_do.u_sram din0[15] stood 290 um from its driver, its wire ran 1.6 mm round the
+# bank and kept 1.66 ns of slew at ss). The buffer goes half way between the pins, or
+# half way along the wire where the pins' middle lies in a macro: a wire that detours
+# for congestion is better left to be routed again from the straight middle (run 11's
+# second round put buffers half way along 3 mm detours at the die edge, and legalizing
+# them failed). Returns 1 if it split.
 proc split_toward {net_name load_pin label} {
   global split_buffer split_min_length
   set net [get_nets -quiet $net_name]
@@ -188,6 +242,13 @@ proc split_toward {net_name load_pin label} {
       lappend loads $load $at
     }
   }
+  set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set middle [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  set measure "by the pins"
+  if {![info exists ::split_bounds]} {
+    set ::split_bounds [placement_bounds]
+  }
+
   # Along the wire, if the wire reaches both pins (within 5 um of a point of it)
   set routed [routed_distances $net_name $from]
   set along 0
@@ -197,26 +258,26 @@ proc split_toward {net_name load_pin label} {
     set end [nearest_node [dict keys $distance] $to]
     if {abs([lindex $start 0] - $x0) + abs([lindex $start 1] - $y0) < 5.0 &&
         abs([lindex $end 0] - $x1) + abs([lindex $end 1] - $y1) < 5.0} {
-      set along 1
+      set span [expr {max($span, [dict get $distance $end])}]
+      set measure "along its wire"
+      set along [inside_macro $middle]
     }
   }
+  set far {}
   if {$along} {
-    set span [dict get $distance $end]
     set middle [routed_middle $distance $parent $end]
-    set far {}
+    set measure "along its wire, round a macro"
     foreach {load at} $loads {
       set node [nearest_node [dict keys $distance] $at]
-      if {[dict get $distance $node] > $span / 2.0} {
+      if {[dict get $distance $node] > [dict get $distance $end] / 2.0} {
         lappend far $load
       }
     }
   } else {
-    set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set middle [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
-    set far {}
+    set half [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2.0}]
     foreach {load at} $loads {
       lassign $at x y
-      if {abs($x - $x0) + abs($y - $y0) > $span / 2.0} {
+      if {abs($x - $x0) + abs($y - $y0) > $half} {
         lappend far $load
       }
     }
@@ -224,12 +285,13 @@ proc split_toward {net_name load_pin label} {
   if {$span < $split_min_length || ![llength $far]} {
     return 0
   }
+
+  set middle [placeable_point $middle]
   set index $::split_count
   insert_buffer -buffer_cell $split_buffer -net $net_name -load_pins $far -location $middle \
     -buffer_name eco_split_$::env(ECO_ROUND)_$index -net_name eco_split_net_$::env(ECO_ROUND)_$index
   puts [format "eco: split %s at (%.1f, %.1f) um, %.0f um %s from its driver to %s, %d far loads (%s)" \
-    $net_name {*}$middle $span [expr {$along ? "along its wire" : "by the pins"}] \
-    [get_full_name $load_pin] [llength $far] $label]
+    $net_name {*}$middle $span $measure [get_full_name $load_pin] [llength $far] $label]
   incr ::split_count
   return 1
 }
