@@ -5,11 +5,11 @@
 # extracts again. In run 06 one round left 2 setup endpoints (-0.120 ns) and 45 slew
 # misses, most of them on nets where its antenna repair had put diodes, so a further
 # round starts from the result while any setup, hold, slew or load miss is left, up to
-# ECO_ROUNDS rounds (three unless set).
+# ECO_ROUNDS rounds (four unless set; run 11's third round left one endpoint at -0.023 ns).
 
 source [file dirname [info script]]/load.tcl
 
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4}]
 set openroad_bin [info nameofexecutable]
 set round_script [file dirname [info script]]/eco_round.tcl
 set folder $design_dir/reports/10_eco
