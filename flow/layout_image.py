@@ -1,6 +1,7 @@
 """Routed layout picture"""
 
 import argparse
+import os
 
 import klayout.lay as lay
 
@@ -41,5 +42,6 @@ view.set_config("text-visible", "false")
 # Size the picture to the die's aspect ratio
 box = view.active_cellview().cell.dbbox()
 height = max(1, round(args.width * box.height() / box.width()))
+os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
 view.save_image_with_options(args.out, args.width, height, 0, 0, 0, box, False)
 print(f"layout_image: wrote {args.out} ({args.width} x {height})")
