@@ -13,22 +13,25 @@ second and the third. Run 08 was stopped in detailed routing. Run 09 is run
 08's netlist on a floorplan whose tap banks' obstructions end on a routing
 cell boundary, routed without antenna repair and signed off without its ECO
 stage, for time. Run 10 is run 09's clock-tree database with antennas
-repaired at global route, through the ECO rounds.
+repaired at global route, through the ECO rounds. Run 11 is run 10's filled
+layout through the ECO stage with far clock sinks moved to nearer leaves and
+wires measured along their routes, four rounds.
 
-===================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
-Run                  Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cells    Cell area
-===================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
-01-first-placement   beb105a  detailed place  -2.698    -117.0    -          -         -      116,717  0.846 mm2
-02-booth-mapping     b56a9f7  detailed place  -4.691    -1089.5   -          -         -      41,850   0.616 mm2
-03-adder-mapping     35bec55  detailed place  +0.008    0.0       -          -         -      45,115   0.613 mm2
-04-first-layout      17dec2d  GDS, sign-off   -1.936    -24.7     -0.126     68        2,607  45,115   0.642 mm2
-05-t24-closure-pass  f90da7d  GDS, sign-off   -0.584    -16.9     met        35        0      44,394   0.623 mm2
-06-frozen-rtl        f64d527  GDS, sign-off   -0.859    -5.1      met        2         0      44,076   0.617 mm2
-07-eco-on-run-06     9e367ad  GDS, sign-off   +0.061    0.0       met        2         0      44,076   0.621 mm2
-08-registers-apart   3a61ef6  detailed route  +0.062    0.0       -          10        -      44,235   0.580 mm2
-09-banks-on-gcells   786f0ba  GDS, sign-off   -0.302    -4.9      met        0         0      44,235   0.609 mm2
-10-antenna-repair    a59823e  GDS, sign-off   +0.055    0.0       met        0         0      44,235   0.622 mm2
-===================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
+===========================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
+Run                          Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cells    Cell area
+===========================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
+01-first-placement           beb105a  detailed place  -2.698    -117.0    -          -         -      116,717  0.846 mm2
+02-booth-mapping             b56a9f7  detailed place  -4.691    -1089.5   -          -         -      41,850   0.616 mm2
+03-adder-mapping             35bec55  detailed place  +0.008    0.0       -          -         -      45,115   0.613 mm2
+04-first-layout              17dec2d  GDS, sign-off   -1.936    -24.7     -0.126     68        2,607  45,115   0.642 mm2
+05-t24-closure-pass          f90da7d  GDS, sign-off   -0.584    -16.9     met        35        0      44,394   0.623 mm2
+06-frozen-rtl                f64d527  GDS, sign-off   -0.859    -5.1      met        2         0      44,076   0.617 mm2
+07-eco-on-run-06             9e367ad  GDS, sign-off   +0.061    0.0       met        2         0      44,076   0.621 mm2
+08-registers-apart           3a61ef6  detailed route  +0.062    0.0       -          10        -      44,235   0.580 mm2
+09-banks-on-gcells           786f0ba  GDS, sign-off   -0.302    -4.9      met        0         0      44,235   0.609 mm2
+10-antenna-repair            a59823e  GDS, sign-off   +0.055    0.0       met        0         0      44,235   0.622 mm2
+11-clock-leaves-and-detours  55a8390  GDS, sign-off   -0.018    -0.018    met        0         0      44,235   0.622 mm2
+===========================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 
 Cells are counted after synthesis; cell area is the placed standard-cell area
 with taps, as the utilization figure counts it.

@@ -11,7 +11,7 @@ clock.
 
 ![Routed layout](runs/images/routed.png)
 
-The picture shows the routed design of run 10 after its ECO rounds: the
+The picture shows the routed design of run 11 after its ECO rounds: the
 delay-line macros along the north edge, the tap banks along the south edge with
 the routing channel below them, and the logic in the band between the rows and
 in the centre of the south row.
@@ -25,21 +25,22 @@ flow as committed synthesizes the frozen RTL to 44,235 cells with equal one-bit
 registers kept apart, and derives from that netlist an outline of 3214.48 um by
 1071.68 um (3.445 mm2, specification, Floorplan).
 
-The figures below come from run 10 (`runs/10-antenna-repair.rst`):
-run 09's stages up to the clock tree, then the flow of commit a59823e from
-global route on (antennas repaired at global route, ECO rounds with setup
-splits), at 4 threads for global route and 12 after. The sign-off run
-(`signoff run --record`, -j 14) ran in a clean clone of commit e79e107; its
-figures are in `runs/signoff.csv`. Timing is at ss_100C_1v60 with 5% OCV and
-the clock uncertainties.
+The figures below come from run 11 (run record 'Clock leaves and wires round a
+macro in the ECO rounds'): run 10's stages up to fill, then the ECO stage of
+commit 55a8390 (far clock sinks moved to nearer leaves, wires measured along
+their routes, up to four rounds) at 8 threads. The flow of that commit builds the same stages up to fill
+(their stamps are equal), and a clean clone rebuilt synthesis to global route
+byte for byte. The sign-off run (`signoff run --record`, -j 12) ran in a clean
+clone of 55a8390; its figures are in `runs/signoff.csv`. Timing is at
+ss_100C_1v60 with 5% OCV and the clock uncertainties.
 
-| Target | Specification | Measured (run 10 unless named) | State |
+| Target | Specification | Measured (run 11 unless named) | State |
 |---|---|---|---|
 | core_clk, placed, ideal clocks | WNS -0.63 ns or better | +0.315 ns | met |
 | core_clk after the clock tree | 12.5 ns, 0.6 ns margin | +0.269 ns, no endpoint fails | met, margin not reached |
-| core_clk, routed, sign-off extraction | 12.5 ns | +0.055 ns at ss (func), +0.495 ns (shift), after three ECO rounds | met |
+| core_clk, routed, sign-off extraction | 12.5 ns | -0.018 ns at ss (func) at one endpoint, +0.505 ns (shift), after four ECO rounds (run 10: +0.055 ns) | open |
 | pclk, sign-off | 20 ns | met | met |
-| Hold, every corner, sign-off | no violation | met at ss, tt and ff, both modes (+0.025 ns at ff) | met |
+| Hold, every corner, sign-off | no violation | met at ss, tt and ff, both modes (+0.022 ns at ff) | met |
 | Cells after synthesis | about 36,000 | 44,235 (frozen RTL) | open: planned size corrected to about 44,500 |
 | Utilization (cells over core outside macros and keep-outs) | 45% routed | 44.99% after the ECO rounds | met |
 | Outline | 3:1, from the frozen netlist | 3214.48 x 1071.68 um | met |
@@ -47,9 +48,9 @@ the clock uncertainties.
 | Detailed-route violations | none | 0 markers; sign-off routing and LVS pass | met |
 | DRC (the kit's deck) | clean | clean; density not checked | met |
 | Antenna violations | none | none (run 09: 658 nets) | met |
-| Slew and load | within the limits | one pin over: a tap bank's din0[15], 1.66 ns at ss against 1.5 | open |
-| Clock-pin slew at typical | at most 150 ps | 156.14 ps at the 13 sinks of one leaf (run 09: 141.06 ps) | open |
-| Correlation, global route against extraction | median within 5%, 95% within 10% | median 6.53%, 100% within 10% (run 09: 3.06%) | open |
+| Slew and load | within the limits | within at every corner (run 10: din0[15] of a tap bank, 1.66 ns at ss) | met |
+| Clock-pin slew at typical | at most 150 ps | within; no clock pin over 140 ps by the flow's extraction (run 10: 156.14 ps) | met |
+| Correlation, global route against extraction | median within 5%, 95% within 10% | median 6.53%, 100% within 10% (run 10's databases, which run 11 keeps) | open |
 | Stage margins | each stage's margin covers its loss | clock tree loses 0.986 ns against 0.60; the other stages within | open |
 | Sample interval | 16 cycles | 16.00 (`workload`) | met |
 | Taps per branch | 24 to 40 | 24 | met |
@@ -58,30 +59,30 @@ the clock uncertainties.
 | Coverage | 90% of lines and branches | 99.3% lines, 99.3% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | met |
 | Power, IR drop | - | 113.5 mW, 11.4 mV (0.63%) from the straps' ends | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed; clocks and electrical open, each listed in `signoff/pending` | open |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; slack open (-0.018 ns), listed in `signoff/pending` | open |
 
 What is closed: the specification, interface and review table; T = 24 by the
 size rule, with the planned size corrected; the bit-exact model and the bench,
 which passes with coverage and mutants in CI; the RTL, frozen; the constraints
 for both modes; the outline from the frozen netlist; placement and clock-tree
 timing; global routing without overflow; routing without shorts, LVS and DRC
-clean; antennas; setup after routing (+0.055 ns); the rtl comparison, equivalence and gate
-simulation; hold at every corner; IR drop and power; the flow from synthesis
-to GDS, with scan chains, clock trees, slew, load and hold repair at all three
-corners, antenna repair at global route and after routing, and an ECO stage
-that repairs with the extracted parasitics, splits long routed wires and
-routes its changes in rounds; the project's own checks, each seen to fail on
-a damaged input.
+clean; antennas; slew and load, and the clock-pin slew at tt; the rtl
+comparison, equivalence and gate simulation; hold at every corner; IR drop and
+power; the flow from synthesis to GDS, with scan chains, clock trees, slew,
+load and hold repair at all three corners, antenna repair at global route and
+after routing, and an ECO stage that repairs with the extracted parasitics,
+moves far clock sinks to nearer leaves, splits long routed wires and routes its
+changes in rounds; the project's own checks, each seen to fail on a damaged
+input.
 
-What is open, each with its figure in `signoff/pending`: the clock-pin slew at tt on one
-clock leaf under a tap bank (156.14 ps against 150, its wire and three
-antenna diodes); the slew at one tap bank input, `din0[15]` (1.66 ns against
-1.5), whose route goes round the bank; the correlation (median 6.53% against
-5% on run 10, 3.06% on run 09; the per-layer RC has not been fitted again to
-the new routing); the stage margins (the clock tree stage loses 0.99 ns to
-global routing against 0.6 ns, and a larger margin did not change its
-slack); and the cell count, 23% above the requirements' 36,000 at the lowest
-T the architecture accepts.
+What is open, each with its figure in `signoff/pending`: setup at one endpoint
+(-0.018 ns at ss after four ECO rounds; the last stage of the path drives 297
+um of wire, just under the ECO's 300 um split length); the correlation (median
+6.53% against 5%; global-route lengths overstate short nets, and one scan
+enable trunk was routed again after an antenna diode, see the run record); the
+stage margins (the clock tree stage loses 0.99 ns to global routing against
+0.6 ns, and a larger margin did not change its slack); and the cell count, 23%
+above the requirements' 36,000 at the lowest T the architecture accepts.
 
 Documents
 ---------
@@ -115,11 +116,11 @@ with no repair at global route, had 658 nets and did not end its first round
 in two hours). The stamps hash the
 inputs' content, not these settings: after a run with other values, remove the
 stage's stamp in `build/pcc/stamps`.
-`ECO_ROUNDS` bounds the ECO stage's rounds (default 3; a round repairs, splits
-long routed wires that break the slew limit or slow a path below the setup
-margin, routes the changes, repairs antennas and extracts again, 10 to 40
-minutes at 12 threads on run 10, and the stage stops once a round leaves no
-setup, hold, slew or load miss). `FINAL_FROM=9_fill` writes the final views without the ECO stage.
+`ECO_ROUNDS` bounds the ECO stage's rounds (default 4; a round moves far
+clock-leaf sinks to nearer leaves, repairs, splits long routed wires that break
+the slew limit or slow a path below the setup margin, routes the changes,
+repairs antennas and extracts again, 10 to 40 minutes at 8 threads on run 11,
+and the stage stops once a round leaves no setup, hold, slew or load miss). `FINAL_FROM=9_fill` writes the final views without the ECO stage.
 
 | Target | Result |
 |---|---|
