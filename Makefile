@@ -26,7 +26,7 @@ RTL = $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1]))
 COMMON := flow/settings.tcl flow/load.tcl flow/layer_rc.tcl flow/reports.tcl scripts/utilization.tcl
 CONSTRAINTS := constraints/pcc_common.tcl constraints/pcc_flow.sdc
 
-.PHONY: setup synth floorplan scan global_place place image chains cts global_route detail_route fill eco \
+.PHONY: setup synth floorplan scan global_place place image chains cts global_route detail_route fill eco eco_last \
   final routed_image signoff ci ci-flow check-flow check-floorplan check-floorplan-damaged utilization
 
 # Flow stages
@@ -82,8 +82,12 @@ eco: fill
 	$(STAGE) eco $(DESIGN)/10_eco.odb $(STAMPS)/fill flow/eco.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_split.tcl flow/eco_clock.tcl $(COMMON) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/eco.tcl
 
-final: eco
-	$(STAGE) final $(DESIGN)/final.gds $(STAMPS)/eco flow/final.tcl flow/stream.py $(COMMON) \
+eco_last: eco
+	$(STAGE) eco_last $(DESIGN)/11_eco_last.odb $(STAMPS)/eco flow/eco_last.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_split.tcl flow/eco_clock.tcl $(COMMON) $(CONSTRAINTS) \
+	  -- $(OPENROAD) flow/eco_last.tcl
+
+final: eco_last
+	$(STAGE) final $(DESIGN)/final.gds $(STAMPS)/eco_last flow/final.tcl flow/stream.py $(COMMON) \
 	  -- $(OPENROAD) flow/final.tcl
 
 routed_image: final

@@ -3,8 +3,8 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/reports.tcl
 
-# Take the ECO checkpoint unless told otherwise (FINAL_FROM=9_fill writes the views without the ECO)
-set source [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "10_eco"}]
+# Take the last ECO round's checkpoint unless told otherwise (FINAL_FROM=9_fill writes the views without the ECO)
+set source [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "11_eco_last"}]
 read_db $design_dir/$source.odb
 puts "final: from $source"
 set block [ord::get_db_block]
