@@ -582,8 +582,8 @@ routing, and the ECO stage repairs the routed design to 0.1 ns with extracted
 parasitics. The losses below are the fall of the worst ``core_clk`` setup slack
 at ss_100C_1v60 from each stage to the next, as measured on the layout of the
 frozen RTL with its one-bit registers kept apart, antennas repaired at global
-route and four ECO rounds (run record 'Clock leaves and wires round a macro in
-the ECO rounds'). The
+route, four ECO rounds and the last round (run record 'Clock leaves and wires
+round a macro in the ECO rounds'). The
 first stage times with ideal clocks, the next with propagated clocks, then
 with global-route estimates, then with the flow's extraction at maximum RC,
 and last with the sign-off command's own extraction, after the ECO rounds.
@@ -594,7 +594,7 @@ Stage           Setup margin  Measured loss to the next stage
 placement       0.30 ns       0.046 ns (+0.315 to +0.269)
 clock tree      0.60 ns       0.986 ns (+0.269 to -0.717)
 global route    0.00 ns       -0.169 ns, a gain (-0.717 to -0.548)
-detailed route  0.00 ns       -0.530 ns, a gain with the ECO (-0.548 to -0.018)
+detailed route  0.00 ns       -0.610 ns, a gain with the ECO (-0.548 to +0.062)
 sign-off        0.00 ns       none, the slack is final
 ==============  ============  =====================================
 

@@ -170,8 +170,8 @@ placement, chains, clock tree and global route are byte for byte those of
 run 10's build folder (equal MD5 sums), and so are the stage reports. The
 stages after global route were not run again in that clone.
 
-Sign-off
---------
+Sign-off of the fourth round
+----------------------------
 
 The final views of the four rounds were copied into a clean clone of commit
 55a8390 whose pending list holds a slack row for the one endpoint and no
@@ -238,8 +238,80 @@ Hold at ff                +0.025 ns                    +0.022 ns
 Checks passed             26                           27
 ========================  ===========================  ==========================
 
+The last round
+--------------
+
+A probe round on the fourth round's result with a 250 um split length (a
+scratch clone, the same script and 8 threads) split that wire half way, at
+(2240, 469) um, and ended at +0.062 ns with no hold, slew, load or antenna
+miss. The flow now does the same in a stage of its own, ``eco_last`` (commit
+9b8c493): it copies the ECO stage's result into ``build/eco_last``, runs one
+more round there with the 250 um split length, and the final views are
+written from its result. ``make final THREADS=8`` in the run's clone ran only
+that stage and the final views (11 minutes) and repeated the probe to the
+picosecond:
+
+=========================  ==========  ==========  ==========
+After                      Setup (ss)  Hold (ff)   Slew, load
+=========================  ==========  ==========  ==========
+the ECO stage, 4 rounds    -0.018 ns   +0.051 ns   none over
+the last round             +0.062 ns   +0.051 ns   none over
+=========================  ==========  ==========  ==========
+
+Sign-off
+--------
+
+The final views of the last round were copied into a clean clone of commit
+9b8c493 whose pending list no longer holds a slack row, and ``signoff run
+signoff/pcc.toml --record`` ran at -j 13 (35 minutes). Its status lines::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 14 s
+    PASS  grid         7 of 7 items passed, 58 s
+    PASS  structure    6 of 6 items passed, 64 s
+    PASS  antenna      1 of 1 items passed, 164 s
+    PASS  crossings    7 of 7 items passed, 166 s
+    PASS  parasitics   3 of 3 items passed, 202 s
+    PASS  placement    4 of 4 items passed, 202 s
+    PASS  electrical   19 of 19 items passed, 204 s
+    PASS  slack        45 of 45 items passed, 206 s
+    PASS  corners      12 of 12 items passed, 227 s
+    PASS  equiv        6 of 6 items passed, 286 s
+    PASS  macros       11 of 11 items passed, 322 s
+    PASS  bench        15 of 15 items passed, 323 s
+    PASS  coverage     3 of 3 items passed, 356 s
+    PASS  constrained  19 of 19 items passed, 433 s
+    PASS  exceptions   3 of 3 items passed, 435 s
+    PASS  clocks       16 of 16 items passed, 439 s
+    PASS  sdc          23 of 23 items passed, 444 s
+    PASS  routing      6 of 6 items passed, 526 s
+    PASS  gatesim      22 of 22 items passed, 767 s
+    PASS  power        4 of 4 items passed, 810 s
+    PASS  mutants      2 of 2 items passed, 835 s
+    PASS  ir           2 of 2 items passed, 866 s
+    PASS  rtl          7 of 7 items passed, 1084 s
+    PASS  lvs          11 of 11 items passed, 1260 s
+    PASS  drc          3 of 3 items passed, 1992 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pcc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Figures (``runs/signoff.csv`` and the run's report): setup +0.062 ns at ss in
+func mode and +0.505 ns in shift mode; hold +0.287, +0.079 and +0.022 ns at
+ss, tt and ff; power 113.5 mW (macros 49.3 mW, clock 14.7 mW); IR drop 11.4
+mV (0.63%), fed at the straps' ends; core_clk skew 0.86 ns, port skew 0.22
+ns; no antenna violation; 0 router and 0 DRC markers; 3.46 m of wire; 6,404
+registers.
+
 Own checks on this layout
 -------------------------
+
+These ran on the final views of the last round, except where named.
 
 - ``make check-gates`` (the final netlist): the scan shift passes through
   all 8 chains (seven of 884 or 885 flops on core_clk, one of 210 on pclk,
@@ -249,20 +321,20 @@ Own checks on this layout
   corner or mode (worst 0.681 ns at ss); core_clk insertion 4.02 to 4.92 ns
   at ss and 2.24 to 2.80 ns at tt. A probe that held the clock pins to 140
   ps at tt with the flow's extraction found none over.
-- ``make margins`` (with this sign-off's report) fails at the clock tree
-  stage only, as on run 10 (0.986 ns lost against 0.60); the detailed route
-  stage gains 0.530 ns through the ECO rounds (-0.548 to -0.018 ns).
+- ``make margins`` (with the sign-off report of the fourth round) fails at
+  the clock tree stage only, as on run 10 (0.986 ns lost against 0.60); the
+  detailed route stage gains 0.530 ns through the four rounds (-0.548 to
+  -0.018 ns) and 0.610 ns with the last round (+0.062 ns at sign-off).
 - ``make correlation``: run 10's figures, since the databases it reads are
   run 10's (see above).
 
 What follows
 ------------
 
-- The last setup path: its wire (297 um) is just under the setup split's
-  300 um. A shorter split length for setup changes every round, so the ECO
-  stage runs again from the filled database (about 110 minutes at 8
-  threads).
+- The sign-off command passes on this layout. The design is not signed off:
+  the correlation and the clock tree stage margin fail the project's own
+  checks, and the cell count is over the requirements' 36,000.
 - The correlation: estimate the short nets from placement at global route,
   as the probe did, which reruns the flow from global route.
-- The clock tree stage margin stays as it is (0.6 ns), since a larger one
-  did not move that stage's slack.
+- A full ``make signoff`` from a clean checkout: synthesis to global route
+  was rebuilt byte for byte here, detailed routing and the ECO were not.

@@ -15,7 +15,7 @@ cell boundary, routed without antenna repair and signed off without its ECO
 stage, for time. Run 10 is run 09's clock-tree database with antennas
 repaired at global route, through the ECO rounds. Run 11 is run 10's filled
 layout through the ECO stage with far clock sinks moved to nearer leaves and
-wires measured along their routes, four rounds.
+wires measured along their routes, four rounds and a last round.
 
 ===========================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 Run                          Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cells    Cell area
@@ -30,7 +30,7 @@ Run                          Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (
 08-registers-apart           3a61ef6  detailed route  +0.062    0.0       -          10        -      44,235   0.580 mm2
 09-banks-on-gcells           786f0ba  GDS, sign-off   -0.302    -4.9      met        0         0      44,235   0.609 mm2
 10-antenna-repair            a59823e  GDS, sign-off   +0.055    0.0       met        0         0      44,235   0.622 mm2
-11-clock-leaves-and-detours  55a8390  GDS, sign-off   -0.018    -0.018    met        0         0      44,235   0.622 mm2
+11-clock-leaves-and-detours  9b8c493  GDS, sign-off   +0.062    0.0       met        0         0      44,235   0.622 mm2
 ===========================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 
 Cells are counted after synthesis; cell area is the placed standard-cell area

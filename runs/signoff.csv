@@ -2,16 +2,16 @@ name,figure,value
 pcc,bench_latency_cycles,9
 pcc,bench_sample_cycles,16
 pcc,bench_taps_per_branch,24
-pcc,cell_area_um2,600418
+pcc,cell_area_um2,600433
 pcc,core_area_um2,3.44489e+06
 pcc,die_area_um2,3.44489e+06
 pcc,excepted_endpoints,2876
 pcc,exceptions,10
-pcc,hold_slack_ns,0.022259
+pcc,hold_slack_ns,0.022243
 pcc,max_delays_ns,22.5
 pcc,period_ns,12.5
-pcc,power_mw,113.476
-pcc,setup_slack_ns,-0.017835
+pcc,power_mw,113.478
+pcc,setup_slack_ns,0.061986
 pcc,synth_cells,44227
 pcc,timed_endpoints,29904
-pcc,wire_length_um,3.46106e+06
+pcc,wire_length_um,3.46112e+06

@@ -19,7 +19,9 @@ in the centre of the south row.
 Status
 ------
 
-The design is not signed off. RTL freeze is declared at commit 57c676a: after
+The sign-off command gives SIGNOFF PASS on run 11's layout, but the design is
+not signed off: the project's correlation and stage-margin checks fail, and the
+cell count is over the requirements' 36,000. RTL freeze is declared at commit 57c676a: after
 it, an RTL change needs a reason from a report, a review or a failing test. The
 flow as committed synthesizes the frozen RTL to 44,235 cells with equal one-bit
 registers kept apart, and derives from that netlist an outline of 3214.48 um by
@@ -28,17 +30,18 @@ registers kept apart, and derives from that netlist an outline of 3214.48 um by
 The figures below come from run 11 (run record 'Clock leaves and wires round a
 macro in the ECO rounds'): run 10's stages up to fill, then the ECO stage of
 commit 55a8390 (far clock sinks moved to nearer leaves, wires measured along
-their routes, up to four rounds) at 8 threads. The flow of that commit builds the same stages up to fill
+their routes, up to four rounds) at 8 threads, and the `eco_last` stage of
+commit 9b8c493 (one more round with a 250 um split length). The flow of that commit builds the same stages up to fill
 (their stamps are equal), and a clean clone rebuilt synthesis to global route
-byte for byte. The sign-off run (`signoff run --record`, -j 12) ran in a clean
-clone of 55a8390; its figures are in `runs/signoff.csv`. Timing is at
+byte for byte. The sign-off run (`signoff run --record`, -j 13) ran in a clean
+clone of 9b8c493; its figures are in `runs/signoff.csv`. Timing is at
 ss_100C_1v60 with 5% OCV and the clock uncertainties.
 
 | Target | Specification | Measured (run 11 unless named) | State |
 |---|---|---|---|
 | core_clk, placed, ideal clocks | WNS -0.63 ns or better | +0.315 ns | met |
 | core_clk after the clock tree | 12.5 ns, 0.6 ns margin | +0.269 ns, no endpoint fails | met, margin not reached |
-| core_clk, routed, sign-off extraction | 12.5 ns | -0.018 ns at ss (func) at one endpoint, +0.505 ns (shift), after four ECO rounds (run 10: +0.055 ns) | open |
+| core_clk, routed, sign-off extraction | 12.5 ns | +0.062 ns at ss (func), +0.505 ns (shift), after four ECO rounds and the last round | met |
 | pclk, sign-off | 20 ns | met | met |
 | Hold, every corner, sign-off | no violation | met at ss, tt and ff, both modes (+0.022 ns at ff) | met |
 | Cells after synthesis | about 36,000 | 44,235 (frozen RTL) | open: planned size corrected to about 44,500 |
@@ -59,14 +62,14 @@ ss_100C_1v60 with 5% OCV and the clock uncertainties.
 | Coverage | 90% of lines and branches | 99.3% lines, 99.3% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | met |
 | Power, IR drop | - | 113.5 mW, 11.4 mV (0.63%) from the straps' ends | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; slack open (-0.018 ns), listed in `signoff/pending` | open |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | met | |
 
 What is closed: the specification, interface and review table; T = 24 by the
 size rule, with the planned size corrected; the bit-exact model and the bench,
 which passes with coverage and mutants in CI; the RTL, frozen; the constraints
 for both modes; the outline from the frozen netlist; placement and clock-tree
 timing; global routing without overflow; routing without shorts, LVS and DRC
-clean; antennas; slew and load, and the clock-pin slew at tt; the rtl
+clean; antennas; setup after routing; slew and load, and the clock-pin slew at tt; the rtl
 comparison, equivalence and gate simulation; hold at every corner; IR drop and
 power; the flow from synthesis to GDS, with scan chains, clock trees, slew,
 load and hold repair at all three corners, antenna repair at global route and
@@ -75,12 +78,10 @@ moves far clock sinks to nearer leaves, splits long routed wires and routes its
 changes in rounds; the project's own checks, each seen to fail on a damaged
 input.
 
-What is open, each with its figure in `signoff/pending`: setup at one endpoint
-(-0.018 ns at ss after four ECO rounds; the last stage of the path drives 297
-um of wire, just under the ECO's 300 um split length); the correlation (median
-6.53% against 5%; global-route lengths overstate short nets, and one scan
-enable trunk was routed again after an antenna diode, see the run record); the
-stage margins (the clock tree stage loses 0.99 ns to global routing against
+What is open, each with its figure in `signoff/pending`: the correlation
+(median 6.53% against 5%; global-route lengths overstate short nets, and one
+scan enable trunk was routed again after an antenna diode, see the run record);
+the stage margins (the clock tree stage loses 0.99 ns to global routing against
 0.6 ns, and a larger margin did not change its slack); and the cell count, 23%
 above the requirements' 36,000 at the lowest T the architecture accepts.
 
@@ -120,7 +121,10 @@ stage's stamp in `build/pcc/stamps`.
 clock-leaf sinks to nearer leaves, repairs, splits long routed wires that break
 the slew limit or slow a path below the setup margin, routes the changes,
 repairs antennas and extracts again, 10 to 40 minutes at 8 threads on run 11,
-and the stage stops once a round leaves no setup, hold, slew or load miss). `FINAL_FROM=9_fill` writes the final views without the ECO stage.
+and the stage stops once a round leaves no setup, hold, slew or load miss).
+The `eco_last` stage then runs one more round on that result in
+`build/eco_last`, splitting wires from 250 um instead of 300 um, and the
+final views are written from it. `FINAL_FROM=9_fill` writes the final views without the ECO stage.
 
 | Target | Result |
 |---|---|
@@ -134,6 +138,7 @@ and the stage stops once a round leaves no setup, hold, slew or load miss). `FIN
 | `make detail_route` | `build/pcc/8_route.odb` and its extracted timing |
 | `make fill` | `build/pcc/9_fill.odb` |
 | `make eco` | `build/pcc/10_eco.odb`, timing repair on the routed database |
+| `make eco_last` | `build/pcc/11_eco_last.odb`, one more ECO round with a 250 um split length |
 | `make final` | `build/pcc/final.odb`, `final.v`, `final.gds` |
 | `make signoff` | the clock-tree pin slew check at every corner and mode, then the full sign-off run in `build/signoff/full` |
 | `make check-gates` | scan shift through every chain and the four-state reset simulation |
