@@ -67,7 +67,8 @@ cts: chains
 	  -- $(OPENROAD) flow/cts.tcl
 
 global_route: cts
-	$(STAGE) global_route $(DESIGN)/7_global_route.odb $(STAMPS)/cts flow/global_route.tcl $(COMMON) $(CONSTRAINTS) \
+	$(STAGE) global_route $(DESIGN)/7_global_route.odb $(STAMPS)/cts flow/global_route.tcl flow/estimate.tcl \
+	  flow/mixed_spef.py $(COMMON) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/global_route.tcl
 
 detail_route: global_route

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/estimate.tcl
 
 read_db $design_dir/6_cts.odb
 read_timing_views
@@ -84,7 +85,8 @@ check_placement -verbose
 global_connect
 
 tee -quiet -file $folder/antennas.txt "check_antennas -verbose"
-estimate_parasitics -global_routing
+# Report with the mixed estimate (see estimate.tcl): short nets from placement
+estimate_mixed_parasitics $design_dir/7_global_route_estimate
 write_stage_reports 7_global_route
 write_corner_reports 7_global_route
 tee -quiet -file $folder/clock_skew.txt "report_clock_skew -setup -digits 3"

@@ -124,7 +124,7 @@ if {[is_detail_routed]} {
     load_parasitics corners $out_dir/spef
   }
 } elseif {[grt::have_routes]} {
-  load_parasitics global ""
+  load_parasitics global $out_dir/estimate_$mode.$corner
 } else {
   load_parasitics placement ""
 }

@@ -1,6 +1,7 @@
 # Timing set-up for layout analysis
 
 source [file join [file dirname [info script]] .. flow load.tcl]
+source [file join [file dirname [info script]] .. flow estimate.tcl]
 
 # Stages written before the clock tree is built
 set ideal_clock_stages {2_floorplan 3_scan 4_1_global 4_place}
@@ -47,7 +48,7 @@ proc load_layout {odb sdc} {
     [expr {$::clock_tree_built ? "propagated" : "ideal"}] clocks"
 }
 
-# Load parasitics: placement or global estimates, or extraction with the kit's rules:
+# Load parasitics: placement or global-route stage estimates (SPEF files in spef_folder), or extraction with the kit's rules:
 # 'extracted' takes the report corner's rules for every corner (max at the slow corner,
 # as sign-off pairs them), 'corners' each corner its own. SPEF files, if given as a dict
 # of corner to file, are read in place of extraction.
@@ -62,7 +63,8 @@ proc load_parasitics {kind spef_folder {spef_files {}}} {
       if {![grt::have_routes]} {
         error "layout_timing: the database holds no global routes"
       }
-      estimate_parasitics -global_routing
+      # The flow's setup estimate after global routing: short nets from placement
+      estimate_mixed_parasitics $spef_folder
     }
     extracted - corners {
       if {![is_detail_routed]} {
