@@ -157,7 +157,7 @@ SPECIFICATION ?= doc/specification.rst
 ANALYSIS := $(DESIGN)/analysis
 TECH_LEF := $(KIT)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
-.PHONY: analysis correlation correlation-damaged layer-rc layer-rc-damaged margins margins-damaged \
+.PHONY: analysis correlation correlation-damaged estimate-damaged layer-rc layer-rc-damaged margins margins-damaged \
   clocks clocks-damaged
 
 analysis: correlation layer-rc margins clocks
@@ -170,6 +170,10 @@ correlation:
 	  OUT=$(ANALYSIS)/correlation/extracted.tsv $(OPENROAD) scripts/path_delays.tcl
 	python3 scripts/correlation.py $(ANALYSIS)/correlation/estimated.tsv $(ANALYSIS)/correlation/extracted.tsv \
 	  $(ANALYSIS)/correlation
+
+# The mixed estimate must stop when its SPEF files lack the pin-node capacitance
+estimate-damaged:
+	ODB=$(GLOBAL_ROUTE_ODB) OUT=$(ANALYSIS)/damaged/estimate $(OPENROAD) scripts/estimate_damaged.tcl
 
 # The comparison must fail on estimates made with three times the layer capacitance
 correlation-damaged:
