@@ -109,6 +109,8 @@ if {![info exists ::env(MODE)]} {
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set corners [dict create $corner [dict get $signoff_corners $corner]]
+# The session's one corner is the one that the estimates report
+set report_corner $corner
 load_layout $::env(ODB) [dict get $modes $mode]
 if {!$::clock_tree_built} {
   error "clock_report: [file tail $::env(ODB)] has no clock tree yet"
