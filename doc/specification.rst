@@ -578,30 +578,38 @@ Each stage repairs setup to its own margin, which must cover what the design
 loses before the next stage repairs it. Global routing repairs slew, load and
 hold but not setup (its repair with global-route parasitics did not end a pass
 in 30 minutes), so the clock tree stage's margin must cover global and detailed
-routing, and the ECO stage repairs the routed design to 0.1 ns with extracted
+routing: global routing's margin is the part of it that is left for detailed
+routing. The ECO stage repairs the routed design to 0.1 ns with extracted
 parasitics. The losses below are the fall of the worst ``core_clk`` setup slack
 at ss_100C_1v60 from each stage to the next, as measured on the layout of the
-frozen RTL with its one-bit registers kept apart, antennas repaired at global
-route, four ECO rounds and the last round (run record 'Clock leaves and wires
-round a macro in the ECO rounds'). The
-first stage times with ideal clocks, the next with propagated clocks, then
-with global-route estimates, then with the flow's extraction at maximum RC,
-and last with the sign-off command's own extraction, after the ECO rounds.
+frozen RTL with its one-bit registers kept apart, built from a clean checkout
+(run record 'Short nets estimated from placement, and a clock tree margin of
+1.0 ns'). The first stage times with ideal clocks, the next with propagated
+clocks, then with the mixed estimate of global routing (nets under 10 fF
+from their placement, the rest from their global routes), then with the
+flow's extraction at maximum RC, and last with the sign-off command's own
+extraction, after the ECO rounds.
 
 ==============  ============  =====================================
 Stage           Setup margin  Measured loss to the next stage
 ==============  ============  =====================================
 placement       0.30 ns       0.046 ns (+0.315 to +0.269)
-clock tree      0.60 ns       0.986 ns (+0.269 to -0.717)
-global route    0.00 ns       -0.169 ns, a gain (-0.717 to -0.548)
-detailed route  0.00 ns       -0.610 ns, a gain with the ECO (-0.548 to +0.062)
+clock tree      1.00 ns       0.491 ns (+0.269 to -0.222)
+global route    0.40 ns       0.081 ns (-0.222 to -0.303)
+detailed route  0.00 ns       a gain with the ECO (-0.303 ns to the sign-off slack)
 sign-off        0.00 ns       none, the slack is final
 ==============  ============  =====================================
 
-The clock tree stage's margin falls 0.39 ns short of the loss to global
-routing. On the same netlist a margin of 1.1 ns left the clock tree stage's
-slack and that of global routing where they were (+0.269 and -0.712 ns; run
-record 'The tap banks' obstructions on a routing cell boundary'): the repair
-with estimated wires reaches no further, and the ECO rounds repair what
-routing takes after that. ``make
-margins`` fails until the margins cover the losses.
+The margins come from the losses on the previous netlist, built with a clock
+tree margin of 0.6 ns (run 11's layout): 0.484 ns from the clock tree stage to
+global routing and 0.333 ns more to detailed routing. The estimate is 2.2%
+off at the median, which on the 12 ns paths near the worst slack is about 0.3
+ns either way, so the worst path at global route need not be the worst routed
+one; the 0.40 ns of global routing covers that, and the clock tree stage's
+1.0 ns covers its own loss and those 0.40 ns. The repair at the clock tree
+stage reaches +0.261 ns whatever its margin (0.6, 1.0 and 1.1 ns tried; the
+worst path, into ``u_filter.cross_q_co[28]``, goes no further), and the ECO
+rounds repair what routing takes after that; with 1.0 ns it takes more of the
+paths below the worst up to the margin, and detailed routing then lost 0.081
+ns where it had lost 0.333 ns. ``make margins`` fails unless the margins
+cover the losses.

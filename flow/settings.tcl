@@ -50,7 +50,7 @@ set timing_driven_overflow {50}
 # Repair setup to a margin that the next stages take back (specification, Stage margins).
 # Global routing repairs no setup, so the clock tree stage's margin covers routing.
 set place_setup_margin 0.3
-set cts_setup_margin 0.6
+set cts_setup_margin 1.0
 set eco_setup_margin 0.1
 # Keep slew and load below the limits by a margin (percent) that routing takes back
 set slew_margin 20
