@@ -97,11 +97,14 @@ routed_image: final
 
 # Sign-off
 
+# SIGNOFF_FLAGS passes further options, such as --record (figures to runs/signoff.csv)
+SIGNOFF_FLAGS ?=
+
 # The clock-tree pin slews at every corner and mode come first: the SDC limits slew on
 # clock paths too, so a pin over the limit fails this target before the sign-off run
 signoff: final
 	$(MAKE) clocks
-	signoff run -j $(THREADS) signoff/pcc.toml --out $(BUILD_DIR)/signoff/full
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/pcc.toml --out $(BUILD_DIR)/signoff/full
 
 # Continuous integration
 
