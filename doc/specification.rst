@@ -596,7 +596,7 @@ Stage           Setup margin  Measured loss to the next stage
 placement       0.30 ns       0.046 ns (+0.315 to +0.269)
 clock tree      1.00 ns       0.491 ns (+0.269 to -0.222)
 global route    0.40 ns       0.081 ns (-0.222 to -0.303)
-detailed route  0.00 ns       a gain with the ECO (-0.303 ns to the sign-off slack)
+detailed route  0.00 ns       -0.307 ns, a gain with the ECO (-0.303 to +0.004)
 sign-off        0.00 ns       none, the slack is final
 ==============  ============  =====================================
 

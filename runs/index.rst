@@ -15,7 +15,9 @@ cell boundary, routed without antenna repair and signed off without its ECO
 stage, for time. Run 10 is run 09's clock-tree database with antennas
 repaired at global route, through the ECO rounds. Run 11 is run 10's filled
 layout through the ECO stage with far clock sinks moved to nearer leaves and
-wires measured along their routes, four rounds and a last round.
+wires measured along their routes, four rounds and a last round. Run 12 is
+the whole flow from a clean checkout, with the mixed setup estimate at global
+route and a clock tree margin of 1.0 ns.
 
 ===========================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 Run                          Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cells    Cell area
@@ -31,6 +33,7 @@ Run                          Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (
 09-banks-on-gcells           786f0ba  GDS, sign-off   -0.302    -4.9      met        0         0      44,235   0.609 mm2
 10-antenna-repair            a59823e  GDS, sign-off   +0.055    0.0       met        0         0      44,235   0.622 mm2
 11-clock-leaves-and-detours  9b8c493  GDS, sign-off   +0.062    0.0       met        0         0      44,235   0.622 mm2
+12-mixed-estimate            4552e2a  GDS, sign-off   +0.004    0.0       -0.009     0         0      44,235   0.623 mm2
 ===========================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 
 Cells are counted after synthesis; cell area is the placed standard-cell area

@@ -11,7 +11,7 @@ clock.
 
 ![Routed layout](runs/images/routed.png)
 
-The picture shows the routed design of run 11 after its ECO rounds: the
+The picture shows the routed design of run 12 after its ECO rounds: the
 delay-line macros along the north edge, the tap banks along the south edge with
 the routing channel below them, and the logic in the band between the rows and
 in the centre of the south row.
@@ -19,33 +19,37 @@ in the centre of the south row.
 Status
 ------
 
-The sign-off command gives SIGNOFF PASS on run 11's layout, but the design is
-not signed off: the project's correlation and stage-margin checks fail, and the
-cell count is over the requirements' 36,000. RTL freeze is declared at commit 57c676a: after
-it, an RTL change needs a reason from a report, a review or a failing test. The
-flow as committed synthesizes the frozen RTL to 44,235 cells with equal one-bit
+The sign-off command gives SIGNOFF FAIL on run 12's layout, built from a clean
+checkout with the flow as committed: 27 checks pass, and slack fails on hold
+at the fast corner, -0.009 ns at two input-port paths into `rx_sample_q[5]`
+(listed in `signoff/pending`; with that row `signoff run --only slack` gives
+OPEN). Setup is met in both modes. Run 11's layout, from the flow with a 0.6
+ns clock tree margin, gave SIGNOFF PASS. The design is not signed off, and the
+cell count is over the requirements' 36,000. RTL freeze is declared at commit 57c676a: after it, an RTL
+change needs a reason from a report, a review or a failing test. The flow as
+committed synthesizes the frozen RTL to 44,235 cells with equal one-bit
 registers kept apart, and derives from that netlist an outline of 3214.48 um by
 1071.68 um (3.445 mm2, specification, Floorplan).
 
-The figures below come from run 11 (run record 'Clock leaves and wires round a
-macro in the ECO rounds'): run 10's stages up to fill, then the ECO stage of
-commit 55a8390 (far clock sinks moved to nearer leaves, wires measured along
-their routes, up to four rounds) at 8 threads, and the `eco_last` stage of
-commit 9b8c493 (one more round with a 250 um split length). The flow of that commit builds the same stages up to fill
-(their stamps are equal), and a clean clone rebuilt synthesis to global route
-byte for byte. The sign-off run (`signoff run --record`, -j 13) ran in a clean
-clone of 9b8c493; its figures are in `runs/signoff.csv`. Timing is at
-ss_100C_1v60 with 5% OCV and the clock uncertainties.
+The figures below come from run 12 (run record 'Short nets estimated from
+placement, and a clock tree margin of 1.0 ns'): a clean clone with an empty
+build folder ran the whole flow, synthesis to the final views, with the stage
+inputs of commit 4552e2a (3 threads up to the clock tree, 4 at global route,
+12 for routing and fill, 11 for the ECO stages and the final views), and then
+`make signoff THREADS=12 SIGNOFF_FLAGS=--record` at commit
+800e32d in the same clone; the sign-off figures are in
+`runs/signoff.csv`. Timing is at ss_100C_1v60 with 5% OCV and the clock
+uncertainties.
 
-| Target | Specification | Measured (run 11 unless named) | State |
+| Target | Specification | Measured (run 12 unless named) | State |
 |---|---|---|---|
 | core_clk, placed, ideal clocks | WNS -0.63 ns or better | +0.315 ns | met |
-| core_clk after the clock tree | 12.5 ns, 0.6 ns margin | +0.269 ns, no endpoint fails | met, margin not reached |
-| core_clk, routed, sign-off extraction | 12.5 ns | +0.062 ns at ss (func), +0.505 ns (shift), after four ECO rounds and the last round | met |
+| core_clk after the clock tree | 12.5 ns, 1.0 ns margin | +0.269 ns, no endpoint fails | met, margin not reached |
+| core_clk, routed, sign-off extraction | 12.5 ns | +0.004 ns at ss (func), +0.532 ns (shift), after four ECO rounds and the last round | met |
 | pclk, sign-off | 20 ns | met | met |
-| Hold, every corner, sign-off | no violation | met at ss, tt and ff, both modes (+0.022 ns at ff) | met |
+| Hold, every corner, sign-off | no violation | -0.009 ns at ff at two input-port endpoints (the port budget's reference register differs between the flow and sign-off); +0.206 ns at ss, +0.025 ns at tt | open |
 | Cells after synthesis | about 36,000 | 44,235 (frozen RTL) | open: planned size corrected to about 44,500 |
-| Utilization (cells over core outside macros and keep-outs) | 45% routed | 44.99% after the ECO rounds | met |
+| Utilization (cells over core outside macros and keep-outs) | 45% routed | 45.03% after the ECO rounds | met |
 | Outline | 3:1, from the frozen netlist | 3214.48 x 1071.68 um | met |
 | Global-route overflow | none | 0 before and after repair | met |
 | Detailed-route violations | none | 0 markers; sign-off routing and LVS pass | met |
@@ -53,8 +57,8 @@ ss_100C_1v60 with 5% OCV and the clock uncertainties.
 | Antenna violations | none | none (run 09: 658 nets) | met |
 | Slew and load | within the limits | within at every corner (run 10: din0[15] of a tap bank, 1.66 ns at ss) | met |
 | Clock-pin slew at typical | at most 150 ps | within; no clock pin over 140 ps by the flow's extraction (run 10: 156.14 ps) | met |
-| Correlation, global route against extraction | median within 5%, 95% within 10% | median 6.53%, 100% within 10% (run 10's databases, which run 11 keeps) | open |
-| Stage margins | each stage's margin covers its loss | clock tree loses 0.986 ns against 0.60; the other stages within | open |
+| Correlation, global route against extraction | median within 5%, 95% within 10% | median 1.26%, 100% within 10%, with nets under 10 fF estimated from placement (run 11 with global routes alone: 6.53%) | met |
+| Stage margins | each stage's margin covers its loss | clock tree 0.491 ns within 1.00, global route 0.081 ns within 0.40, the others gain or are within | met |
 | Sample interval | 16 cycles | 16.00 (`workload`) | met |
 | Taps per branch | 24 to 40 | 24 | met |
 | Latency, received to cancelled | at most 20 cycles | 9 | met |
@@ -62,7 +66,7 @@ ss_100C_1v60 with 5% OCV and the clock uncertainties.
 | Coverage | 90% of lines and branches | 99.3% lines, 99.3% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | met |
 | Power, IR drop | - | 113.5 mW, 11.4 mV (0.63%) from the straps' ends | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | met | |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, slack failed (hold at ff); run 11: SIGNOFF PASS | open |
 
 What is closed: the specification, interface and review table; T = 24 by the
 size rule, with the planned size corrected; the bit-exact model and the bench,
@@ -70,20 +74,23 @@ which passes with coverage and mutants in CI; the RTL, frozen; the constraints
 for both modes; the outline from the frozen netlist; placement and clock-tree
 timing; global routing without overflow; routing without shorts, LVS and DRC
 clean; antennas; setup after routing; slew and load, and the clock-pin slew at tt; the rtl
-comparison, equivalence and gate simulation; hold at every corner; IR drop and
+comparison, equivalence and gate simulation; hold at ss and tt; IR drop and
 power; the flow from synthesis to GDS, with scan chains, clock trees, slew,
 load and hold repair at all three corners, antenna repair at global route and
 after routing, and an ECO stage that repairs with the extracted parasitics,
 moves far clock sinks to nearer leaves, splits long routed wires and routes its
-changes in rounds; the project's own checks, each seen to fail on a damaged
+changes in rounds, built from a clean checkout; the correlation of the setup
+estimate after global routing, which takes nets under 10 fF from placement;
+the stage margins; the project's own checks, each seen to fail on a damaged
 input.
 
-What is open, each with its figure in `signoff/pending`: the correlation
-(median 6.53% against 5%; global-route lengths overstate short nets, and one
-scan enable trunk was routed again after an antenna diode, see the run record);
-the stage margins (the clock tree stage loses 0.99 ns to global routing against
-0.6 ns, and a larger margin did not change its slack); and the cell count, 23%
-above the requirements' 36,000 at the lowest T the architecture accepts.
+What is open, each with its figure in `signoff/pending`: hold at the fast
+corner at two input-port paths (-0.009 ns; the flow's timing runs time the
+ports' budgets against another reference register than sign-off, 60 to 85 ps
+later, so the ECO rounds saw +0.05 to +0.08 ns there; next, a hold margin on
+the input ports that covers that spread, and an ECO round); the cell count,
+23% above the requirements' 36,000 at the lowest T the architecture accepts;
+and the locked planned size of 72,000 cells, which misstates the requirement.
 
 Documents
 ---------
@@ -140,9 +147,9 @@ final views are written from it. `FINAL_FROM=9_fill` writes the final views with
 | `make eco` | `build/pcc/10_eco.odb`, timing repair on the routed database |
 | `make eco_last` | `build/pcc/11_eco_last.odb`, one more ECO round with a 250 um split length |
 | `make final` | `build/pcc/final.odb`, `final.v`, `final.gds` |
-| `make signoff` | the clock-tree pin slew check at every corner and mode, then the full sign-off run in `build/signoff/full` |
+| `make signoff` | the clock-tree pin slew check at every corner and mode, then the full sign-off run in `build/signoff/full` (`SIGNOFF_FLAGS=--record` writes its figures to `runs/signoff.csv`) |
 | `make check-gates` | scan shift through every chain and the four-state reset simulation |
-| `make analysis` | correlation, per-layer RC, stage margins, clock skew and slew |
+| `make analysis` | correlation, per-layer RC, stage margins, clock skew and slew (`make correlation-damaged`, `estimate-damaged`, `layer-rc-damaged`, `margins-damaged` and `clocks-damaged` run each on a damaged input, where it must fail) |
 | `make ci` | the continuous-integration checks |
 
 Testing
