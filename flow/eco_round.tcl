@@ -14,7 +14,6 @@ read_db $design_dir/$input.odb
 read_timing_views
 apply_flow_settings
 set ::clock_tree_built 1
-read_flow_constraints
 set block [ord::get_db_block]
 set folder $design_dir/reports/10_eco
 file mkdir $folder
@@ -24,6 +23,15 @@ file mkdir $folder
 # Extraction in this session would leave wires that the router then rejects (DRT-1010,
 # non-orthogonal wire).
 read_corner_parasitics $design_dir/$::env(ECO_SPEF)
+
+# Read the constraints after the parasitics, as sign-off does: the ports' budgets refer
+# to the register nearest the mean clock arrival, which the constraints choose when they
+# are read. Read before the parasitics, run 12's rounds chose u_filter.acc_i[10]
+# (1.574 ns at ff) and timed +0.075 ns of hold at rx_q[5], where sign-off, choosing
+# u_derotator.upper_qc[7] (1.490 ns), read -0.009 ns; read after them, this session
+# chooses u_delay_line.port_din[10] (1.501 ns, nearest at all three corners) and times
+# +0.002 ns, within the hold margin of sign-off's figure.
+read_flow_constraints
 puts "eco: round $round from $input with $::env(ECO_SPEF)_*.spef"
 puts "eco: before\n[corner_slacks]"
 report_check_types -max_slew -max_capacitance -violators > $folder/electrical_before.txt

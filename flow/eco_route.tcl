@@ -62,9 +62,11 @@ switch -- $step {
     read_timing_views
     apply_flow_settings
     set ::clock_tree_built 1
-    read_flow_constraints
     extract_corner_parasitics $design_dir/10_eco
     read_corner_parasitics $design_dir/10_eco
+    # Constraints after the parasitics, so that the ports' reference register is chosen
+    # with the wires, as sign-off chooses it (see flow/eco_round.tcl)
+    read_flow_constraints
     write_stage_reports 10_eco
     write_corner_reports 10_eco
   }
