@@ -17,7 +17,9 @@ repaired at global route, through the ECO rounds. Run 11 is run 10's filled
 layout through the ECO stage with far clock sinks moved to nearer leaves and
 wires measured along their routes, four rounds and a last round. Run 12 is
 the whole flow from a clean checkout, with the mixed setup estimate at global
-route and a clock tree margin of 1.0 ns.
+route and a clock tree margin of 1.0 ns. Run 13 is run 12's filled layout
+through the ECO stages as they now are: the rounds read the constraints after
+the parasitics, and the last round swaps no pins.
 
 ===========================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 Run                          Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cells    Cell area
@@ -34,6 +36,7 @@ Run                          Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (
 10-antenna-repair            a59823e  GDS, sign-off   +0.055    0.0       met        0         0      44,235   0.622 mm2
 11-clock-leaves-and-detours  9b8c493  GDS, sign-off   +0.062    0.0       met        0         0      44,235   0.622 mm2
 12-mixed-estimate            4552e2a  GDS, sign-off   +0.004    0.0       -0.009     0         0      44,235   0.623 mm2
+13-port-reference            3ebf16e  GDS, sign-off   +0.103    0.0       +0.040     0         0      44,235   0.622 mm2
 ===========================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 
 Cells are counted after synthesis; cell area is the placed standard-cell area

@@ -11,7 +11,7 @@ clock.
 
 ![Routed layout](runs/images/routed.png)
 
-The picture shows the routed design of run 12 after its ECO rounds: the
+The picture shows the routed design of run 13 after its ECO rounds: the
 delay-line macros along the north edge, the tap banks along the south edge with
 the routing channel below them, and the logic in the band between the rows and
 in the centre of the south row.
@@ -19,46 +19,46 @@ in the centre of the south row.
 Status
 ------
 
-The sign-off command gives SIGNOFF FAIL on run 12's layout, built from a clean
-checkout with the flow as committed: 27 checks pass, and slack fails on hold
-at the fast corner, -0.009 ns at two input-port paths into `rx_sample_q[5]`
-(listed in `signoff/pending`; with that row `signoff run --only slack` gives
-OPEN). Setup is met in both modes. Run 11's layout, from the flow with a 0.6
-ns clock tree margin, gave SIGNOFF PASS. The design is not signed off, and the
-cell count is over the requirements' 36,000. RTL freeze is declared at commit 57c676a: after it, an RTL
+The sign-off command gives SIGNOFF PASS, 28 checks passed, on run 13's layout,
+the one that the flow as committed builds from a clean checkout, and the
+project's own checks pass on it, so the layout is signed off. The cell count
+is over the requirements' 36,000, and that stays open with the locked planned
+size in `signoff/pending`. RTL freeze is declared at commit 57c676a: after it, an RTL
 change needs a reason from a report, a review or a failing test. The flow as
 committed synthesizes the frozen RTL to 44,235 cells with equal one-bit
 registers kept apart, and derives from that netlist an outline of 3214.48 um by
 1071.68 um (3.445 mm2, specification, Floorplan).
 
-The figures below come from run 12 (run record 'Short nets estimated from
-placement, and a clock tree margin of 1.0 ns'): a clean clone with an empty
-build folder ran the whole flow, synthesis to the final views, with the stage
+The figures below come from run 13 (run record 'Port budgets timed as sign-off
+times them, and a last ECO round without pin swaps'). Run 12 (run record
+'Short nets estimated from placement, and a clock tree margin of 1.0 ns'), a
+clean clone with an empty build folder, ran the whole flow with the stage
 inputs of commit 4552e2a (3 threads up to the clock tree, 4 at global route,
-12 for routing and fill, 11 for the ECO stages and the final views), and then
-`make signoff THREADS=12 SIGNOFF_FLAGS=--record` at commit
-800e32d in the same clone; the sign-off figures are in
+12 for routing and fill). In the same clone, run 13 rebuilt the ECO stage at
+commit eeeebbb (11 threads) and the last round and the final views at commit
+3ebf16e (12 threads), and `make signoff THREADS=12 SIGNOFF_FLAGS=--record` ran
+at commit 75c260d with every stage up to date; the sign-off figures are in
 `runs/signoff.csv`. Timing is at ss_100C_1v60 with 5% OCV and the clock
 uncertainties.
 
-| Target | Specification | Measured (run 12 unless named) | State |
+| Target | Specification | Measured (run 13 unless named) | State |
 |---|---|---|---|
-| core_clk, placed, ideal clocks | WNS -0.63 ns or better | +0.315 ns | met |
-| core_clk after the clock tree | 12.5 ns, 1.0 ns margin | +0.269 ns, no endpoint fails | met, margin not reached |
-| core_clk, routed, sign-off extraction | 12.5 ns | +0.004 ns at ss (func), +0.532 ns (shift), after four ECO rounds and the last round | met |
+| core_clk, placed, ideal clocks | WNS -0.63 ns or better | +0.315 ns (run 12) | met |
+| core_clk after the clock tree | 12.5 ns, 1.0 ns margin | +0.269 ns, no endpoint fails (run 12) | met, margin not reached |
+| core_clk, routed, sign-off extraction | 12.5 ns | +0.103 ns at ss (func), +0.558 ns (shift), after four ECO rounds and the last round | met |
 | pclk, sign-off | 20 ns | met | met |
-| Hold, every corner, sign-off | no violation | -0.009 ns at ff at two input-port endpoints (the port budget's reference register differs between the flow and sign-off); +0.206 ns at ss, +0.025 ns at tt | open |
+| Hold, every corner, sign-off | no violation | +0.295 ns at ss, +0.105 ns at tt, +0.040 ns at ff (run 12: -0.009 ns at ff at two input-port endpoints) | met |
 | Cells after synthesis | about 36,000 | 44,235 (frozen RTL) | open: planned size corrected to about 44,500 |
-| Utilization (cells over core outside macros and keep-outs) | 45% routed | 45.03% after the ECO rounds | met |
+| Utilization (cells over core outside macros and keep-outs) | 45% routed | 45.02% after the ECO rounds | met |
 | Outline | 3:1, from the frozen netlist | 3214.48 x 1071.68 um | met |
-| Global-route overflow | none | 0 before and after repair | met |
+| Global-route overflow | none | 0 before and after repair (run 12) | met |
 | Detailed-route violations | none | 0 markers; sign-off routing and LVS pass | met |
 | DRC (the kit's deck) | clean | clean; density not checked | met |
 | Antenna violations | none | none (run 09: 658 nets) | met |
-| Slew and load | within the limits | within at every corner (run 10: din0[15] of a tap bank, 1.66 ns at ss) | met |
-| Clock-pin slew at typical | at most 150 ps | within; no clock pin over 140 ps by the flow's extraction (run 10: 156.14 ps) | met |
-| Correlation, global route against extraction | median within 5%, 95% within 10% | median 1.26%, 100% within 10%, with nets under 10 fF estimated from placement (run 11 with global routes alone: 6.53%) | met |
-| Stage margins | each stage's margin covers its loss | clock tree 0.491 ns within 1.00, global route 0.081 ns within 0.40, the others gain or are within | met |
+| Slew and load | within the limits | within at every corner; worst slew 1.302 ns at ss against 1.5 (run 10: din0[15] of a tap bank, 1.66 ns at ss) | met |
+| Clock-pin slew at typical | at most 150 ps | 119.94 ps at worst (run 10: 156.14 ps) | met |
+| Correlation, global route against extraction | median within 5%, 95% within 10% | median 1.26%, 100% within 10%, with nets under 10 fF estimated from placement (run 12's databases, which run 13 shares; run 11 with global routes alone: 6.53%) | met |
+| Stage margins | each stage's margin covers its loss | clock tree 0.491 ns within 1.00, global route 0.081 ns within 0.40, detailed route gains 0.406 ns through the ECO, the others within | met |
 | Sample interval | 16 cycles | 16.00 (`workload`) | met |
 | Taps per branch | 24 to 40 | 24 | met |
 | Latency, received to cancelled | at most 20 cycles | 9 | met |
@@ -66,16 +66,16 @@ uncertainties.
 | Coverage | 90% of lines and branches | 99.3% lines, 99.3% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | met |
 | Power, IR drop | - | 113.5 mW, 11.4 mV (0.63%) from the straps' ends | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, slack failed (hold at ff); run 11: SIGNOFF PASS | open |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (run 12: SIGNOFF FAIL on hold at ff) | met |
 
 What is closed: the specification, interface and review table; T = 24 by the
 size rule, with the planned size corrected; the bit-exact model and the bench,
 which passes with coverage and mutants in CI; the RTL, frozen; the constraints
 for both modes; the outline from the frozen netlist; placement and clock-tree
 timing; global routing without overflow; routing without shorts, LVS and DRC
-clean; antennas; setup after routing; slew and load, and the clock-pin slew at tt; the rtl
-comparison, equivalence and gate simulation; hold at ss and tt; IR drop and
-power; the flow from synthesis to GDS, with scan chains, clock trees, slew,
+clean; antennas; setup after routing; slew and load, and the clock-pin slew
+at tt; the rtl comparison, equivalence and gate simulation; hold at every
+corner; IR drop and power; full sign-off; the flow from synthesis to GDS, with scan chains, clock trees, slew,
 load and hold repair at all three corners, antenna repair at global route and
 after routing, and an ECO stage that repairs with the extracted parasitics,
 moves far clock sinks to nearer leaves, splits long routed wires and routes its
@@ -84,13 +84,19 @@ estimate after global routing, which takes nets under 10 fF from placement;
 the stage margins; the project's own checks, each seen to fail on a damaged
 input.
 
-What is open, each with its figure in `signoff/pending`: hold at the fast
-corner at two input-port paths (-0.009 ns; the flow's timing runs time the
-ports' budgets against another reference register than sign-off, 60 to 85 ps
-later, so the ECO rounds saw +0.05 to +0.08 ns there; next, a hold margin on
-the input ports that covers that spread, and an ECO round); the cell count,
-23% above the requirements' 36,000 at the lowest T the architecture accepts;
-and the locked planned size of 72,000 cells, which misstates the requirement.
+What is open, each with its figure in `signoff/pending`: the cell count, 23%
+above the requirements' 36,000 at the lowest T the architecture accepts, and
+the locked planned size of 72,000 cells, which misstates the requirement.
+
+Weaknesses that are known and not yet removed: the mutants check passes but
+five mutants survive the bench (three of 30 in the whole design, two of 20 in
+control; the sign-off report names them). The flow's stages before the ECO
+read the constraints before any parasitics, so their reports time the ports
+against a reference register chosen without wires; the ECO stage repairs the
+ports' hold against the register that sign-off chooses, within 10 ps. The ECO
+stage's rounds still swap pins, which leaves a round timing the swapped nets
+without their wires (run 13 lost rounds 3 and 4 to it); the last round swaps
+none.
 
 Documents
 ---------
@@ -130,8 +136,8 @@ the slew limit or slow a path below the setup margin, routes the changes,
 repairs antennas and extracts again, 10 to 40 minutes at 8 threads on run 11,
 and the stage stops once a round leaves no setup, hold, slew or load miss).
 The `eco_last` stage then runs one more round on that result in
-`build/eco_last`, splitting wires from 250 um instead of 300 um, and the
-final views are written from it. `FINAL_FROM=9_fill` writes the final views without the ECO stage.
+`build/eco_last`, splitting wires from 250 um instead of 300 um and sizing
+cells without pin swaps, and the final views are written from it. `FINAL_FROM=9_fill` writes the final views without the ECO stage.
 
 | Target | Result |
 |---|---|
