@@ -70,7 +70,8 @@
       "+test=resetsweep +seed=7",
       "+test=random +seed=8",
       "+test=cases +seed=9",
-      "+test=regs +seed=10"
+      "+test=regs +seed=10",
+      "+test=dllhold +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

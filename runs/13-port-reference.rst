@@ -193,6 +193,34 @@ On run 13's views, in the same clone:
 - ``make correlation`` reads the global-routed and routed databases, which
   are run 12's: its result, median 1.26%, stands for this run.
 
+Surviving mutants
+-----------------
+
+Run 13's sign-off named five surviving mutants, the same five as run 12's. A
+new bench run, ``+test=dllhold``, loads taps whose late and early energies
+are exactly equal, with the odd bank's squares chosen so that an error in one
+energy bit does not cancel, and checks that the delay-lock loop does not move
+in 48 adapting slots; it then loads late energy with DLL_DWELL at 4097 and
+checks that the loop moves once, after the dwell and not before (specification,
+Delay-lock loop). ``signoff run --only design,bench,coverage,mutants -j 4``
+on a clone with the new run (15 minutes): bench 16 of 16, coverage 99.31% of
+lines and 99.34% of branches, mutants 28 of 30 and 19 of 20. It catches the
+mutant that inverts bit 9 of the odd bank's energy sum and the one that holds
+bit 12 of the dwell count at 0 (a dwell of 4096 did not, since the count is
+compared before it is stored). Three survive, each for a reason found by
+reading the design against the interface, not by a test:
+
+- The core's copy of CONJ_TX without a reset: EN and CONJ_TX are copied
+  together, so a stale CONJ_TX exists only while EN is 0, and the samples it
+  derotates leave the 25-entry window before any output uses them.
+- The APB write-pending flag left set when the request drops: it differs only
+  after a write aborted by a core reset pulse shorter than about 60 ns, and
+  the interface requires at least 200 ns.
+- The even LMS engine's first hold-state write landing in entry 4: entry 0 is
+  never written again, and the mutants check starts every register and memory
+  at ones. From zeros the ``dll`` run fails on it (21 mismatches, a
+  simulation outside the check).
+
 What follows
 ------------
 

@@ -1498,6 +1498,82 @@ module pcc_tb;
     if (!late) balance = -balance;
   endtask
 
+  // Load the direct taps so that logical tap k + 12 holds tap k with I and Q
+  // swapped, which gives an energy balance of exactly 0. Taps in the odd bank
+  // get positive I values whose squares have bit 9 set and positive Q values
+  // whose squares have it clear, so that an error in one bit of one bank's
+  // energy does not cancel between the two halves.
+  task automatic load_balanced_taps();
+    bit taken;
+    int ti[TAPS / 2];
+    int tq[TAPS / 2];
+    for (int k = 0; k < TAPS / 2; k++) begin
+      bit odd = model.first().phys(k) % 2 == 1;
+      do ti[k] = rnd_range(100, 5000); while (odd && (ti[k] * ti[k]) % 1024 < 512);
+      do tq[k] = rnd_range(100, 5000); while (odd && (tq[k] * tq[k]) % 1024 >= 512);
+      if (!odd && rnd()[0]) ti[k] = -ti[k];
+      if (!odd && rnd()[1]) tq[k] = -tq[k];
+    end
+
+    for (int k = 0; k < TAPS; k++) begin
+      int n = k % (TAPS / 2);
+      bit [31:0] value = k < TAPS / 2 ? {16'(ti[n]), 16'(tq[n])} : {16'(tq[n]), 16'(ti[n])};
+      tap_write(0, k, value, taken);
+      if (!taken) fail($sformatf("tap write %0d refused while drained", k));
+    end
+  endtask
+
+  // Delay-lock loop held by balanced taps, and a dwell count that passes 4096
+  task automatic test_dllhold();
+    longint balance;
+    int d0 = 20;
+    int moves;
+    int seen;
+    set_echo_default();
+    echo_delay = d0;
+    configure(d0, 31, 32'h0004_0000, C_EN | C_DLL);
+    resume_streams();
+    wait_outputs(d0 + WINDOW + 4);
+
+    // STEP.SHIFT 31 keeps every update at zero, so the taps stay as loaded
+    note("balanced taps, gain 0, threshold 0, dwell 1");
+    cfg_write_held(A_DLL_GAIN, 0);
+    cfg_write_held(A_DLL_THRESHOLD, 0);
+    cfg_write_held(A_DLL_DWELL, 1);
+    wait_drained();
+    load_balanced_taps();
+    moves = model.first().moves_later + model.first().moves_earlier;
+    cfg_write_held(A_CTRL, C_EN | C_ADAPT | C_DLL);
+    wait_outputs(48);
+    delay_read(seen);
+    note($sformatf("DELAY %0d after 48 adapting slots, %0d moves", seen,
+                   model.first().moves_later + model.first().moves_earlier - moves));
+    if (model.first().adapting_slots < 40) fail("the loop did not run with balanced taps");
+    if (model.first().moves_later + model.first().moves_earlier != moves)
+      fail("delay-lock move with balanced taps");
+    expect_delay(d0, "balanced taps");
+
+    note("late energy with DLL_DWELL 4097");
+    cfg_write_held(A_CTRL, C_EN | C_DLL);
+    wait_drained();
+    load_half_taps(1, 1000, 2000, balance);
+    cfg_write_held(A_DLL_DWELL, 4097);
+    moves = model.first().moves_later;
+    cfg_write_held(A_CTRL, C_EN | C_ADAPT | C_DLL);
+    for (int n = 0; n < 4; n++) begin
+      wait_outputs(1000);
+      delay_read(seen);
+      note($sformatf("DELAY %0d after %0d adapting slots", seen, 1000 * (n + 1)));
+    end
+    if (model.first().moves_later != moves) fail("delay-lock move before the dwell reached 4097");
+    expect_delay(d0, "before the dwell reached 4097");
+    wait_outputs(120);
+    delay_read(seen);
+    note($sformatf("DELAY %0d after 4120 adapting slots", seen));
+    if (model.first().moves_later != moves + 1) fail("no single later move once the dwell reached 4097");
+    expect_delay(d0 + 1, "after the dwell reached 4097");
+  endtask
+
   // Reset sweeps over a configuration write and a tap access
   task automatic sweep_step(int kind, int access, realtime offset);
     bit [31:0] value;
@@ -1845,6 +1921,7 @@ module pcc_tb;
       "random": test_random();
       "cases": test_cases();
       "regs": test_regs();
+      "dllhold": test_dllhold();
       default: fail({"unknown test ", test_name});
     endcase
     // let the last outputs leave

@@ -38,8 +38,10 @@ inputs of commit 4552e2a (3 threads up to the clock tree, 4 at global route,
 commit eeeebbb (11 threads) and the last round and the final views at commit
 3ebf16e (12 threads), and `make signoff THREADS=12 SIGNOFF_FLAGS=--record` ran
 at commit 75c260d with every stage up to date; the sign-off figures are in
-`runs/signoff.csv`. Timing is at ss_100C_1v60 with 5% OCV and the clock
-uncertainties.
+`runs/signoff.csv`. The bench and mutant figures with the dllhold run come
+from `signoff run --only design,bench,coverage,mutants` on a clone with that
+run (run 13's record, Surviving mutants). Timing is at ss_100C_1v60 with 5%
+OCV and the clock uncertainties.
 
 | Target | Specification | Measured (run 13 unless named) | State |
 |---|---|---|---|
@@ -62,9 +64,9 @@ uncertainties.
 | Sample interval | 16 cycles | 16.00 (`workload`) | met |
 | Taps per branch | 24 to 40 | 24 | met |
 | Latency, received to cancelled | at most 20 cycles | 9 | met |
-| Bench | every run passes | 15 of 15 items | met |
+| Bench | every run passes | 16 of 16 items, with the dllhold run (run 13's sign-off: 15 of 15, before it) | met |
 | Coverage | 90% of lines and branches | 99.3% lines, 99.3% branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 with the dllhold run (run 13's sign-off: 27 of 30, 18 of 20) | met |
 | Power, IR drop | - | 113.5 mW, 11.4 mV (0.63%) from the straps' ends | met |
 | Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (run 12: SIGNOFF FAIL on hold at ff) | met |
 
@@ -88,9 +90,17 @@ What is open, each with its figure in `signoff/pending`: the cell count, 23%
 above the requirements' 36,000 at the lowest T the architecture accepts, and
 the locked planned size of 72,000 cells, which misstates the requirement.
 
-Weaknesses that are known and not yet removed: the mutants check passes but
-five mutants survive the bench (three of 30 in the whole design, two of 20 in
-control; the sign-off report names them). The flow's stages before the ECO
+Weaknesses that are known and not yet removed: three mutants survive the
+bench. The dllhold run (balanced taps that must hold the delay-lock loop, and
+a dwell of 4097 slots) catches two that ran before it (an energy bit of the
+odd bank, and bit 12 of the dwell count). Of the three left, a missing reset
+of the core's CONJ_TX copy only reaches samples that leave the window before
+any output uses them, because EN and CONJ_TX are copied together. A write
+pending flag that a dropped request leaves set differs only after a core
+reset pulse shorter than the interface allows. An LMS hold-state write that
+lands in another entry shows only from a power-up state of zeros, and the
+mutants check starts from ones; the dll run fails on it from zeros. The
+flow's stages before the ECO
 read the constraints before any parasitics, so their reports time the ports
 against a reference register chosen without wires; the ECO stage repairs the
 ports' hold against the register that sign-off chooses, within 10 ps. The ECO
