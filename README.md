@@ -77,8 +77,8 @@ for both modes; the outline from the frozen netlist; placement and clock-tree
 timing; global routing without overflow; routing without shorts, LVS and DRC
 clean; antennas; setup after routing; slew and load, and the clock-pin slew
 at tt; the rtl comparison, equivalence and gate simulation; hold at every
-corner; IR drop and power; full sign-off; the flow from synthesis to GDS, with scan chains, clock trees, slew,
-load and hold repair at all three corners, antenna repair at global route and
+corner; IR drop and power; full sign-off; the flow from synthesis to GDS,
+with scan chains, clock trees, slew, load and hold repair at all three corners, antenna repair at global route and
 after routing, and an ECO stage that repairs with the extracted parasitics,
 moves far clock sinks to nearer leaves, splits long routed wires and routes its
 changes in rounds, built from a clean checkout; the correlation of the setup
@@ -92,21 +92,20 @@ the locked planned size of 72,000 cells, which misstates the requirement.
 
 Weaknesses that are known and not yet removed: three mutants survive the
 bench. The dllhold run (balanced taps that must hold the delay-lock loop, and
-a dwell of 4097 slots) catches two that ran before it (an energy bit of the
-odd bank, and bit 12 of the dwell count). Of the three left, a missing reset
-of the core's CONJ_TX copy only reaches samples that leave the window before
-any output uses them, because EN and CONJ_TX are copied together. A write
-pending flag that a dropped request leaves set differs only after a core
-reset pulse shorter than the interface allows. An LMS hold-state write that
-lands in another entry shows only from a power-up state of zeros, and the
-mutants check starts from ones; the dll run fails on it from zeros. The
-flow's stages before the ECO
-read the constraints before any parasitics, so their reports time the ports
-against a reference register chosen without wires; the ECO stage repairs the
-ports' hold against the register that sign-off chooses, within 10 ps. The ECO
-stage's rounds still swap pins, which leaves a round timing the swapped nets
-without their wires (run 13 lost rounds 3 and 4 to it); the last round swaps
-none.
+a dwell of 4097 slots) catches two that had survived before it (an energy bit
+of the odd bank, and bit 12 of the dwell count). Of the three left, a missing
+reset of the core's CONJ_TX copy only reaches samples that leave the window
+before any output uses them, because EN and CONJ_TX are copied together. A
+write-pending flag that a dropped request leaves set differs only after a
+core reset pulse shorter than the interface allows. An LMS hold-state write
+that lands in another entry shows only from a power-up state of zeros, and
+the mutants check starts from ones; the dll run fails on it from zeros. The
+flow's stages before the ECO read the constraints before any parasitics, so
+their reports time the ports against a reference register chosen without
+wires; the ECO stage repairs the ports' hold against the register that
+sign-off chooses, within 10 ps. The ECO stage's rounds still swap pins, which
+leaves a round timing the swapped nets without their wires (run 13 lost
+rounds 3 and 4 to it); the last round swaps none.
 
 Documents
 ---------
