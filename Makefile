@@ -63,9 +63,20 @@ chains: place
 	$(STAGE) chains $(DESIGN)/5_chains.odb $(STAMPS)/place flow/chains.tcl $(COMMON) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/chains.tcl
 
+# The clock tree stage: the tool's tree builder (stock) or the trees designed from trunk
+# and taps (designed; specification, Clock trees)
+CLOCK_TREE ?= designed
+ifeq ($(CLOCK_TREE),designed)
+CTS_INPUTS := flow/cts_designed.tcl flow/clock_trunk.tcl
+else ifeq ($(CLOCK_TREE),stock)
+CTS_INPUTS := flow/cts.tcl
+else
+$(error CLOCK_TREE is stock or designed, not $(CLOCK_TREE))
+endif
+
 cts: chains
-	$(STAGE) cts $(DESIGN)/6_cts.odb $(STAMPS)/chains flow/cts.tcl $(COMMON) $(CONSTRAINTS) \
-	  -- $(OPENROAD) flow/cts.tcl
+	$(STAGE) cts $(DESIGN)/6_cts.odb $(STAMPS)/chains $(CTS_INPUTS) $(COMMON) $(CONSTRAINTS) \
+	  -- $(OPENROAD) $(firstword $(CTS_INPUTS))
 
 global_route: cts
 	$(STAGE) global_route $(DESIGN)/7_global_route.odb $(STAMPS)/cts flow/global_route.tcl flow/estimate.tcl \

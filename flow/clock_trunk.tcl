@@ -12,9 +12,12 @@ proc clock_buffer_at {name master x y input output} {
   return $inst
 }
 
+# A clock net is named after the buffer that drives it with _net added. A net named as an
+# instance makes the SPEF node name net:N read as that instance's pin N, and the read-back
+# of the global route estimate then lost those nets' wires (0.029 ns of worst slack).
 proc clock_net {name} {
   global block
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   return $net
 }

@@ -39,6 +39,11 @@ proc rehome_far_clock_sinks {} {
     if {![llength $driver]} continue
     dict lappend leaves $root [list $name {*}[lrange $driver 1 2]]
   }
+  # The designed trees (specification, Clock trees) name their leaves otherwise and keep
+  # every leaf within 100 um, so their sinks stay where the clock tree stage hung them
+  if {![dict size $leaves]} {
+    puts "eco: no leaf of the tool's tree builder; clock sinks are not moved"
+  }
   set moves {}
   dict for {root nets} $leaves {
     foreach leaf $nets {

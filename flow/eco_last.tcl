@@ -16,34 +16,8 @@ foreach suffix {.odb _slow.spef _typical.spef _fast.spef} {
   file copy $last_main_dir/10_eco$suffix $last_folder/pcc/10_eco$suffix
 }
 
-# Split a slow net at every load that breaks the slew limit until one split is made. The
-# rounds' split_long_wires tries only a net's first violating load: in run 14 the SRAM
-# address bank_addr[11] (2.23 ns at u_bank_do addr0[3], 75 um from its flop) also drove
-# a scan link 1,900 um of wire long, the near load was tried, found too short to split,
-# and the far one never was. This round keeps the ECO stage's files as that stage built
-# them, so the change stands here.
-proc split_each_slow_load {} {
-  set done {}
-  set inserted 0
-  foreach name [slew_violating_loads] {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {![llength $pin]} {
-      set pin [get_pins -quiet $name]
-    }
-    if {![llength $pin] || [get_property $pin direction] ne "input"} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net] || [get_full_name $net] in $done} continue
-    set count [split_toward [get_full_name $net] $pin slew]
-    if {$count} {
-      lappend done [get_full_name $net]
-      incr inserted $count
-    }
-  }
-  return $inserted
-}
-
-# Run the round there; eco_round.tcl sets the split length and the split procedures when
-# it reads eco_split.tcl, so set the shorter length and the split above right after
+# Run the round there; eco_round.tcl sets the split length when it reads eco_split.tcl,
+# so set the shorter length right after
 set env(BUILD_DIR) $last_folder
 set env(ECO_INPUT) 10_eco
 set env(ECO_SPEF) 10_eco
@@ -53,8 +27,6 @@ proc source {path args} {
   uplevel 1 [list source_file $path {*}$args]
   if {[file tail $path] eq "eco_split.tcl"} {
     set ::split_min_length $::last_split_length
-    rename ::split_long_wires {}
-    rename ::split_each_slow_load ::split_long_wires
   }
 }
 source [file dirname [info script]]/eco_round.tcl

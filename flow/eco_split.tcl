@@ -297,6 +297,10 @@ proc split_toward {net_name load_pin label} {
 }
 set split_count 0
 
+# A net is tried at each of its loads over the slew limit until one split is made. Tried
+# only at its first such load, run 14's SRAM address bank_addr[11] (2.23 ns at u_bank_do
+# addr0[3], 75 um from its flop) was found too short to split there, and its scan link,
+# 1,900 um of wire to the far load, was never split in four rounds.
 proc split_long_wires {} {
   set done {}
   set inserted 0
@@ -310,9 +314,12 @@ proc split_long_wires {} {
     set net [get_nets -quiet -of_objects $pin]
     if {![llength $net]} continue
     set net_name [get_full_name $net]
-    if {[lsearch -exact $done $net_name] >= 0} continue
-    lappend done $net_name
-    incr inserted [split_toward $net_name $pin slew]
+    if {$net_name in $done} continue
+    set count [split_toward $net_name $pin slew]
+    if {$count} {
+      lappend done $net_name
+      incr inserted $count
+    }
   }
   return $inserted
 }
