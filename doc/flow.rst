@@ -10,14 +10,15 @@ its inputs, its thread count or one of the run-time settings ``DRT_END_ITER``,
 ``ANTENNA_ROUNDS``, ``ECO_ROUNDS`` and ``FINAL_FROM`` changes.
 
 This page is the baseline for the next block on this flow. Figures measured
-on ``pcc`` come from run 13, the last signed-off layout, whose stages up to
-fill are those of run 12. They stand in tables that a later release run will
-replace.
+on ``pcc`` come from run 14, the last signed-off layout, which the whole flow
+built from a clean clone at the thread counts of the Stages table. They stand
+in tables that a later release run will replace.
 
-Run 13 was built just before three changes of this baseline that can change a
-layout. Its ECO stage ran at 11 threads, its four ECO rounds still swapped pins
-(only the last round did not), and its global route, detailed route and fill
-stages read the constraints before their parasitics.
+Run 14 was built just before two changes of this baseline that can change a
+layout. Its clock tree stage ran the tool's tree builder, which
+``make CLOCK_TREE=stock`` still selects, and its four ECO rounds split a slow
+net at its first violating load only (its last round already tried every such
+load).
 
 Stages
 ------
@@ -168,8 +169,8 @@ table gives their content, and where the flow sets it.
      - diode_2
      - ``diode_cell`` in ``flow/settings.tcl``
    * - hold
-     - the buffers that hold repair picks from the usable cells (all 526 hold
-       buffers of run 13 are clkbuf_2), no delay cell
+     - the buffers that hold repair picks from the usable cells (all 489 hold
+       buffers of run 14 are clkbuf_2), no delay cell
      - the don't-use list
    * - ECO
      - buf_8 for wire splits, and the usable cells for sizing
@@ -230,13 +231,13 @@ extracted parasitics. ``make margins`` fails unless every margin covers its
 loss.
 
 ==============  ============  =============================================
-Stage           Setup margin  Loss to the next stage (run 12, ECO of run 13)
+Stage           Setup margin  Loss to the next stage (run 14)
 ==============  ============  =============================================
 placement       0.30 ns       0.046 ns (+0.315 to +0.269)
-clock tree      1.00 ns       0.491 ns (+0.269 to -0.222)
-global route    0.40 ns       0.081 ns (-0.222 to -0.303)
-detailed route  0.00 ns       a gain of 0.406 ns through the ECO stages
-                              (-0.303 to +0.103)
+clock tree      1.00 ns       0.500 ns (+0.269 to -0.231)
+global route    0.40 ns       0.199 ns (-0.231 to -0.430)
+detailed route  0.00 ns       a gain of 0.534 ns through the ECO stages
+                              (-0.430 to +0.104)
 sign-off        0.00 ns       none, the slack is final
 ==============  ============  =============================================
 
@@ -251,11 +252,11 @@ net under 10 fF from placement and the rest from its global route. ``make
 correlation`` compares it with the routed extraction on the 500 worst paths.
 
 =====================  =============  ============================
-Correlation            Required       Run 12's databases (run 13)
+Correlation            Required       Run 14's databases
 =====================  =============  ============================
-Median error           5% at most     1.26%
+Median error           5% at most     2.20%
 Paths within 10%       95% at least   100%
-95th percentile error  none           2.99%
+95th percentile error  none           4.65%
 =====================  =============  ============================
 
 With global routes alone, the median error was 6.53% (run 11).
@@ -491,7 +492,7 @@ the following again.
      - the Stage margins table
      - ``make margins`` after a full run
    * - correlation and the 10 fF threshold
-     - 1.26% median
+     - 2.20% median (run 14)
      - ``make correlation``
    * - routed growth and outline
      - 1.375, 3214.48 um by 1071.68 um

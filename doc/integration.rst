@@ -5,7 +5,7 @@ Komarom-PCC integration guide
 clocks, ``core_clk`` at 80 MHz and ``pclk`` at 50 MHz. It synthesizes to
 44,235 cells and is laid out on a fixed outline at 45% utilization.
 
-Every measured figure below comes from run 13, the last signed-off layout
+Every measured figure below comes from run 14, the last signed-off layout
 (SIGNOFF PASS, 28 checks passed). The figures stand in tables, each table
 naming the run it comes from, so that a later release run can replace them
 table by table. Timing is at ss_100C_1v60, power and IR drop at
@@ -20,7 +20,7 @@ the outline, and you set any spacing to neighbouring blocks at chip level.
 Coordinates are in um from the lower left corner.
 
 =============================  ================================================
-Item                           Value (run 13)
+Item                           Value (run 14)
 =============================  ================================================
 Die and core                   3214.48 um by 1071.68 um, 3.445 mm2
 Rows                           unithd site, 0.46 um by 2.72 um
@@ -36,7 +36,7 @@ Layout past the die            the bottom row's met1 rail and the met4 straps
                                with their vias reach 0.24 um below the die,
                                the n-well 0.19 um past the west and east
                                edges; keep that margin clear of other shapes
-Utilization                    45.02% (cells over the core outside the macros
+Utilization                    44.97% (cells over the core outside the macros
                                and their keep-outs)
 =============================  ================================================
 
@@ -80,7 +80,7 @@ The order along each edge is given below, by the pin's centre. On the north and
 south edges the placer interleaved the buses, so route them bit by bit from
 this table or from the block's abstract.
 
-.. list-table:: Pin order (run 13)
+.. list-table:: Pin order (run 14)
    :header-rows: 1
    :widths: 10 20 70
 
@@ -151,15 +151,15 @@ sign-off analysis does. The met1 rails also end on both edges as pins, but the
 block is not fed through them.
 
 The currents and drops below are from the sign-off run's static analysis at
-113.5 mW, with ideal supplies at the feed points.
+113.4 mW, with ideal supplies at the feed points.
 
 =====  ====================  ===========  =========================  ====================  ==========================
-Net    met5 straps (y, um)   Feed points  Current (run 13)           Per feed point        Worst static drop (run 13)
+Net    met5 straps (y, um)   Feed points  Current (run 14)           Per feed point        Worst static drop (run 14)
 =====  ====================  ===========  =========================  ====================  ==========================
-VPWR   22, at 6 + 50k        44           63.06 mA, 29.21 mA west    0.38 to 2.86 mA       10.9 mV (0.61%) at
+VPWR   22, at 6 + 50k        44           63.03 mA, 29.19 mA west    0.38 to 2.86 mA       10.9 mV (0.61%) at
                                           and 33.84 mA east                                (1574.58, 258.40)
-VGND   21, at 31 + 50k       42           63.06 mA, 29.23 mA west    0.49 to 2.93 mA       11.4 mV (0.63%) at
-                                          and 33.83 mA east                                (1740.64, 364.48)
+VGND   21, at 31 + 50k       42           63.02 mA, 29.20 mA west    0.49 to 2.93 mA       11.4 mV (0.63%) at
+                                          and 33.82 mA east                                (1740.64, 364.48)
 =====  ====================  ===========  =========================  ====================  ==========================
 
 The specification (section Floorplan) allows the block a static drop of at
@@ -185,7 +185,7 @@ tap-bank macro is assumed to take 6 mW and each delay-line macro 1 mW on top of
 its Liberty power (specification, Memories). Every row and total that holds
 them is marked as an estimate.
 
-.. list-table:: Power by unit, mW (run 13, tt_025C_1v80, workload activity)
+.. list-table:: Power by unit, mW (run 14, tt_025C_1v80, workload activity)
    :header-rows: 1
    :widths: 34 12 12 12 16 14
 
@@ -197,22 +197,22 @@ them is marked as an estimate.
      - Total
    * - filter
      - 5.41
-     - 18.63
+     - 18.66
      -
      -
-     - 24.04
+     - 24.07
    * - LMS engines
      - 6.81
-     - 5.78
+     - 5.75
      -
      -
-     - 12.59
+     - 12.56
    * - tap banks (estimate)
-     - 1.50
-     - 1.11
+     - 1.49
+     - 1.10
      -
      - 36.31
-     - 38.92
+     - 38.91
    * - delay line (estimate)
      - 0.67
      - 0.20
@@ -227,10 +227,10 @@ them is marked as an estimate.
      - 1.80
    * - sequencer
      - 1.10
-     - 0.43
+     - 0.42
      -
      -
-     - 1.53
+     - 1.52
    * - derotator
      - 1.25
      - 0.23
@@ -244,7 +244,7 @@ them is marked as an estimate.
      -
      - 1.36
    * - tap access
-     - 1.09
+     - 1.10
      - 0.16
      -
      -
@@ -276,9 +276,9 @@ them is marked as an estimate.
    * - ``core_clk`` tree
      -
      -
-     - 14.43
+     - 14.39
      -
-     - 14.43
+     - 14.39
    * - ``pclk`` tree
      -
      -
@@ -287,10 +287,10 @@ them is marked as an estimate.
      - 0.27
    * - total (estimate)
      - 20.88
-     - 28.53
-     - 14.70
+     - 28.52
+     - 14.66
      - 49.22
-     - 113.34
+     - 113.28
 
 A unit's registers include their clock pins. A logic cell counts toward the
 registers and macro pins that its output reaches, shared equally when it
@@ -298,10 +298,10 @@ reaches more than one unit. The tap banks and the delay line include the
 registers that capture the macros' read data and the logic at the macros' pins.
 The macros' power is their Liberty power (12.31 mW for the tap banks, 8.91 mW
 for the delay line) plus the assumed 24 mW and 4 mW. The clock trees include
-the clock gates and the SRAM clock buffers. The total is 0.16 mW (0.15%) under
-the sign-off figure of 113.50 mW for the same layout and activity. ``make power-split`` computes these tables.
+the clock gates and the SRAM clock buffers. The total is 0.17 mW (0.15%) under
+the sign-off figure of 113.44 mW for the same layout and activity. ``make power-split`` computes these tables.
 
-.. list-table:: Power by clock, mW (run 13, tt_025C_1v80, workload activity)
+.. list-table:: Power by clock, mW (run 14, tt_025C_1v80, workload activity)
    :header-rows: 1
    :widths: 20 14 14 14 20 18
 
@@ -312,11 +312,11 @@ the sign-off figure of 113.50 mW for the same layout and activity. ``make power-
      - Macros
      - Total
    * - ``core_clk``
-     - 14.43
+     - 14.39
      - 20.65
-     - 28.53
+     - 28.52
      - 49.22 (estimate)
-     - 112.83 (estimate)
+     - 112.77 (estimate)
    * - ``pclk``
      - 0.27
      - 0.23
@@ -325,7 +325,7 @@ the sign-off figure of 113.50 mW for the same layout and activity. ``make power-
      - 0.50
 
 All eight macros are clocked by ``core_clk``. At 1.80 V the block draws
-63.1 mA, which is the current of the Supplies table.
+63.0 mA, which is the current of the Supplies table.
 
 Clocks
 ------
@@ -353,7 +353,7 @@ reports it, less the uncertainty. The spread is large because the clock gates
 start subtrees that the tree builder does not balance against the ungated
 registers (specification, Clock trees). The shift mode gives the same figures.
 
-.. list-table:: Insertion delay and skew, ns (run 13, func mode)
+.. list-table:: Insertion delay and skew, ns (run 14, func mode)
    :header-rows: 1
    :widths: 14 18 10 10 10 10 12 10
 
@@ -368,55 +368,55 @@ registers (specification, Clock trees). The shift mode gives the same figures.
    * - core_clk
      - ss_100C_1v60
      - 6206
-     - 3.962
-     - 4.434
-     - 4.892
-     - 0.930
-     - 2.141
+     - 3.923
+     - 4.357
+     - 4.938
+     - 1.016
+     - 2.036
    * - core_clk
      - tt_025C_1v80
      - 6206
-     - 2.218
-     - 2.516
-     - 2.795
-     - 0.577
-     - 1.249
+     - 2.184
+     - 2.460
+     - 2.808
+     - 0.624
+     - 1.181
    * - core_clk
      - ff_n40C_1v95
      - 6206
-     - 1.442
-     - 1.637
-     - 1.814
-     - 0.372
-     - 0.813
+     - 1.420
+     - 1.607
+     - 1.825
+     - 0.406
+     - 0.780
    * - pclk
      - ss_100C_1v60
      - 210
-     - 1.635
+     - 1.630
      - 1.741
-     - 1.835
-     - 0.200
-     - 1.001
+     - 1.840
+     - 0.210
+     - 1.005
    * - pclk
      - tt_025C_1v80
      - 210
-     - 0.923
-     - 0.972
-     - 1.014
-     - 0.091
-     - 0.544
+     - 0.919
+     - 0.971
+     - 1.016
+     - 0.097
+     - 0.546
    * - pclk
      - ff_n40C_1v95
      - 210
-     - 0.624
-     - 0.654
-     - 0.678
-     - 0.054
-     - 0.360
+     - 0.622
+     - 0.653
+     - 0.679
+     - 0.057
+     - 0.362
 
 No clock-tree pin is over the 1.5 ns transition limit at any corner (worst
-0.815 ns at ss, on ``clkbuf_regs_0_core_clk/A``), and the worst clock-pin slew
-at tt is 119.94 ps against 150 ps.
+0.729 ns at ss, on ``clkbuf_leaf_198_core_clk_regs/A``), and the worst clock-pin
+slew at tt is 114.00 ps against 150 ps.
 
 Port budgets
 ------------
@@ -487,11 +487,11 @@ registers at the ports lie within the offset below of that mean.
 =========  ==============  ==============  ==============  ===========================
 Clock      Mean, ss (ns)   Mean, tt (ns)   Mean, ff (ns)   Port registers' offset (ns)
 =========  ==============  ==============  ==============  ===========================
-core_clk   4.223           2.396           1.559           0.226, 0.152, 0.098
-pclk       1.658           0.926           0.623           0.101, 0.046, 0.028
+core_clk   4.149           2.343           1.530           0.181, 0.124, 0.086
+pclk       1.658           0.925           0.622           0.106, 0.049, 0.030
 =========  ==============  ==============  ==============  ===========================
 
-These are the sign-off run's figures for run 13. The offsets, at ss, tt and ff,
+These are the sign-off run's figures for run 14. The offsets, at ss, tt and ff,
 are over 89 port registers on ``core_clk`` and 197 on ``pclk``.
 
 Resets
@@ -527,7 +527,7 @@ from ``scan_in[N]`` to ``scan_out[N]``. No chain crosses clocks, and none ends
 on the first stage of a synchronizer.
 
 =====  ================================  ========  ==============
-Chain  Ports                             Clock     Length (run 13)
+Chain  Ports                             Clock     Length (run 14)
 =====  ================================  ========  ==============
 0      ``scan_in[0]``, ``scan_out[0]``   core_clk  885
 1      ``scan_in[1]``, ``scan_out[1]``   core_clk  885
@@ -578,19 +578,19 @@ File                            Content
 
 The timing models carry no derate and no driving cell. Apply the chip's
 on-chip variation to the instance, and count the output pins' own capacitance
-(up to 52 fF on ``prdata``), which the models include as a pin load. Because
+(up to 65 fF on ``prdata``), which the models include as a pin load. Because
 the ``core_clk`` insertion delay is 1.4 to 4.9 ns, the inputs need long hold
-times against the clock pin (up to 2.84 ns at ss on ``scan_in``). Balance the
+times against the clock pin (up to 3.53 ns at ss on ``ref_i``). Balance the
 chip's tree to the insertion delays in the Clocks section. The models give the
-latency without the derate and the port's driver (4.589 ns at ss on run 13,
-against 4.892 ns in the Clocks section). ``make check-views`` and ``make check-timing-model``
+latency without the derate and the port's driver (4.633 ns at ss on run 14,
+against 4.938 ns in the Clocks section). ``make check-views`` and ``make check-timing-model``
 compare the views with the database, the RTL's ports and flat timing.
 
 Estimates and checks not run
 ----------------------------
 
 ================================================  ================================================
-Item                                              State (run 13)
+Item                                              State (run 14)
 ================================================  ================================================
 SRAM timing                                       estimate, the typical views are used at every
                                                   corner for every path that touches a macro
