@@ -576,28 +576,210 @@ rail.
 Clock trees
 -----------
 
-Each clock pin drives its tree through one sky130_fd_sc_hd__clkbuf_16 placed
-beside the pin. The trees are built of clkbuf_4, clkbuf_8 and clkbuf_16 without
-non-default rules. The SRAM clock pins hang on the nearest leaf of their own
-clock's register tree rather than on a macro tree of their own. Clock gates
-start subtrees of their own, which the tree builder does not balance against the
-ungated registers, so the spread of insertion delay is large (see the run
-records); setup and hold repair after the tree work with the propagated clocks.
+The clock tree stage builds the trees of both clocks by a script of its own
+(``flow/cts_designed.tcl`` with ``flow/clock_trunk.tcl``), not by the tool's
+tree builder. It finds the register clock pins, the clock gates and the SRAM
+clock pins by query from each clock port, so that no instance is named. The
+tool's builder stays in the flow as the alternative (``make CLOCK_TREE=stock``,
+``flow/cts.tcl``), with which runs 1 to 14 were built.
 
-A designed structure is in trial and not yet in the flow (``flow/cts_designed.tcl``
-with ``flow/clock_trunk.tcl``). A trunk in the middle band, a balanced tree of
-wires from the strip's centre, ends in eight taps 401.8 um apart. Each tap
-clocks its column through local trees built by halving the registers into
-leaves of at most 16 within 100 um, and the clock gates, moved to the centre of
-their registers, and the SRAM clock pins hang on the taps as further roots.
-The leaves and roots are then balanced at ss with clkbuf_4 pads and leaf
-sizes. The SRAM clocks are balanced with the registers, neither early nor late,
-since the reads kept 4.4 ns of slack and the SRAM inputs as little as 0.18 ns
-of hold on the stock tree. On the clock tree stage's input of the frozen RTL
-the trial gives 0.320 ns of skew at ss against the stock tree's 0.813, but a
-later insertion (5.05 to 5.37 ns against 3.67 to 4.48 ns), and a global-route
-slack of -0.500 ns against -0.222, since paths between columns share less of
-their clock (run record 'A clean rebuild at fixed thread counts').
+``core_clk`` is distributed along the 3.2 mm strip by a trunk in the middle
+band: a balanced binary tree of wires from the strip's centre that ends in
+eight taps at a fixed pitch. Each tap clocks one column of the die (402 um wide,
+the full 1071.68 um high) through local trees of its own, and also feeds the
+clock gates and the SRAM clock pins that lie in its column. ``pclk`` is built by
+the same script as a tree with one tap over the span of its sinks.
+
+Trunk
+~~~~~
+
+A sky130_fd_sc_hd__clkbuf_16 is placed beside each clock pin on the west edge.
+For ``core_clk`` it drives a repeated wire to the strip's centre
+(x = 1607 um), where the trunk's root buffer stands. From there each node
+buffer drives two equal wires to the centres of the two halves of its span,
+for three levels (804, 402 and 201 um). The ends of the last wires are the
+taps, at x = 201 + 402 k um (k = 0 to 7). The trunk runs at y = 541.1 um,
+midway between the top of the tap banks (442.2 um) and the bottom of the
+delay-line macros (640.0 um), where no macro or keep-out is in the way. Every
+path from the root to a tap has the same wires and the same buffers, so the
+taps are balanced by construction, and they stay balanced when routing changes
+the wire RC.
+
+Every trunk buffer is a clkbuf_16. A clkbuf_16 stage takes about 0.33 ns at
+ss even with a short load, while 1000 um of clock wire at the flow's estimate
+(0.81 ohm/um, 0.188 fF/um) adds only r c L^2 / 2 = 76 ps. Repeaters therefore
+stand no closer than 1000 um, and only the 1,744 um run from the pin to the
+centre gets one. The far ends of the 804 um wires see about 0.5 ns of slew at
+ss, well inside the 1.5 ns limit, and reach no register.
+
+Taps and the tap pitch
+~~~~~~~~~~~~~~~~~~~~~~
+
+A tap serves a column at most 450 um wide, so the number of taps is the
+smallest power of two that divides the strip into such columns:
+ceil(log2(3214.48 / 450)) = 3 levels, eight taps, 401.8 um apart. The local
+trees set the width. The columns hold 153 to 797 registers (column 0 at the
+west end, with the APB and the delay-lock loop, is the largest). A local tree
+with leaves of at most 16 registers and a fanout of four serves 1,024
+registers in four levels, so every column fits in four levels. With four taps,
+the columns in the centre would hold about 1,300 ungated registers and need a
+fifth level. With 16 taps, the trunk would gain a level (about 0.6 ns at ss)
+and the columns would be 201 um wide and five times as high as they are wide,
+which gives the local trees nothing.
+
+Local trees
+~~~~~~~~~~~
+
+The registers of a column, and the registers behind each clock gate, get a
+local tree. The registers are halved at the median, across whichever side
+gives the halves the smaller spans, until each group holds at most 16
+registers. Choosing the side in this way keeps a group from reaching round a
+tap bank, between the capture registers at its top and bottom edges. A group
+that still spans more than 100 um (half the perimeter of its box) is halved
+again. Each group gets a clkbuf_16 leaf at its centre. Above the leaves, one
+clkbuf_16 drives every four groups (two halvings), placed at the centre of the
+registers below it, up to one root buffer, which takes its clock from the tap.
+A leaf then drives at most about 60 fF, so that the slew at every register
+clock pin stays at or below about 0.115 ns at tt, against the sign-off limit
+of 0.150 ns.
+
+Clock gates
+~~~~~~~~~~~
+
+Each sky130_fd_sc_hd__sdlclkp_2 is moved to the centre of the registers that it
+gates, which is the root of their local tree, and is kept out of every macro
+keep-out. A clkbuf_8 beside the gate feeds its CLK pin from the tap of the
+column that the gate stands in, and keeps the edge sharp over the wire from
+the tap, which is up to 450 um long for a gate in the south row. The gated
+registers get a local tree below the gate output, and the gate is balanced as
+one more root (see Balancing). The gate's CLK pin therefore arrives about
+1.3 ns ahead of its registers, by the gate's delay and the depth of its own
+tree, and the enable's setup check at the gate is made against that early
+clock.
+
+====================================  ==========  =========
+Gate                                  Registers   Clock
+====================================  ==========  =========
+``u_window_direct`` window gate       650         core_clk
+``u_window_conj`` window gate         650         core_clk
+``u_lms_odd`` hold gate               479         core_clk
+``u_lms_even`` hold gate              479         core_clk
+``u_dll`` energy gate                 305         core_clk
+``u_apb.u_config_copy`` copy gate     105         core_clk
+``u_apb.u_core_access`` request gate  41          core_clk
+``u_apb.u_core_access`` result gate   33          core_clk
+``u_apb`` held gate                   48          pclk
+``u_apb`` NCO frequency gate          32          pclk
+``u_apb`` DLL threshold gate          31          pclk
+====================================  ==========  =========
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM clock pin (both ports of the tap banks, and port 0 of the delay-line
+macros) is driven by a clkbuf_8 beside the pin, just outside the macro's edge.
+A clkbuf_16 at the tap of the pin's column drives the wire to it, and pad
+buffers ahead of that clkbuf_16 bring the pin to the registers' insertion
+delay. The SRAM clocks are balanced with the registers, neither early nor
+late, and are never made later than the registers' target.
+
+Neither direction of offset gains anything. A read has half a cycle
+(6.25 ns), from the falling edge at the macro to the capture register at its
+data pins, and with the stock tree at the clock tree stage of run 13 the reads
+kept 4.4 to 4.8 ns of setup slack at ss, with the typical-only SRAM view
+derated by 10%. The SRAM inputs (address, data, write enable and chip select)
+kept 6.8 to 11.0 ns of setup slack there. The tightest SRAM check was hold at
+those inputs (0.18 to 0.5 ns). An early SRAM clock would lengthen the read and
+ease that hold but take from the inputs' setup, which does not need it. A late
+SRAM clock would shorten the read and eat into that hold. Either offset also
+counts against the skew aim below. Rounding in the balancing is therefore
+taken on the early side for SRAM clocks only.
+
+Balancing
+~~~~~~~~~
+
+A root is a column's local tree, a gate with its tree, or an SRAM clock
+buffer. The stage times the built trees at ss (the slow corner's derated late
+arrival, with the placement estimate of the wires) and balances them in three
+steps.
+
+#. Within each root, every leaf is trimmed to the root's latest leaf, as
+   measured once before the trim. A leaf can take clkbuf_4 pad buffers ahead
+   of its input and can be resized from clkbuf_16 to clkbuf_8. A leaf within
+   0.03 ns is left as it is. The trim is made twice, with the arrivals
+   measured again.
+#. Each root is padded with clkbuf_4 buffers ahead of its input, one for each
+   0.21 ns by which the middle of its arrival range is earlier than the latest
+   root of its clock. The count is rounded to the nearest, and down for an SRAM
+   clock.
+#. Every leaf and every SRAM clock buffer is trimmed twice more, to that
+   latest root's arrival, and is left alone within 0.06 ns.
+
+A pad is placed beside the pin that it feeds. For an SRAM clock that pin is the
+input of the clkbuf_16 at the tap, so the pads stand in the middle band. Placed
+beside the tap banks' clk0 pins instead, the SRAM pads crowded the south
+channel, and global routing overflowed there (35 edges).
+
+Pads at a root are shared by all of its registers, so they lie on the clock
+path that any two of its registers share. The timer removes that shared part
+from the on-chip variation derates (5% early and late), and such pads cost
+setup and hold nothing. Pads at a leaf lie on the unshared part. The steps are
+ordered to keep the leaf pads few: with every leaf trimmed straight to the
+latest leaf of its clock, 792 of 800 leaves took pads, and the worst setup
+slack after the stage's repair was 0.14 ns lower (the trials in the run
+record 'Designed clock trees from a clean checkout').
+
+A pad takes 0.21 ns at ss, and going from clkbuf_16 to clkbuf_8 adds 0.02 ns
+(medians measured on the trial layouts). The delay cells are on the don't-use
+list, so a buffer is the smallest step of delay that the library offers here,
+and a leaf's error after the trim is up to about 0.1 ns.
+
+Sizes
+~~~~~
+
+==========================  =====================  ==============================
+Setting                     Value                  Reason
+==========================  =====================  ==============================
+tap column width, at most   450 um                 eight taps, 401.8 um apart
+repeater spacing, at least  1000 um                wire delay against buffer delay
+trunk and tree buffer       clkbuf_16              one stage per 1000 um
+gate and SRAM feed buffer   clkbuf_8               beside the gate or pin
+SRAM tap buffer             clkbuf_16              pads stay in the middle band
+leaf buffer                 clkbuf_16              register clock pin slew
+leaf size                   16 registers, 100 um   four levels for 797 registers
+levels per tree buffer      2 (fanout 4)           four levels per column
+pad buffer and delay        clkbuf_4, 0.21 ns      measured at ss
+leaf resize step            clkbuf_8, +0.02 ns     measured at ss
+balance tolerance           0.06 ns                half of it within a root
+trim rounds                 2 in each step
+==========================  =====================  ==============================
+
+What limits the skew
+~~~~~~~~~~~~~~~~~~~~
+
+The aim is 0.35 ns of ``core_clk`` skew at ss or less, taken as the spread
+of insertion delay (latest less earliest) over every register clock pin and
+SRAM clock pin, gated and ungated, in the clock report. What is left of the
+spread comes from three sources.
+
+- The step of delay. Without delay cells, a pad is a clkbuf_4 of 0.21 ns at
+  ss, and the only finer step is the leaf resize (0.02 ns). A leaf can
+  therefore end up to about 0.1 ns from its target.
+- The leaf nets. A leaf of 16 registers over up to 100 um spreads its own
+  arrivals by up to about 0.03 ns, and the leaves in the south channel and
+  beside the delay-line macros see longer wires than those in the band.
+- The corners and the wires. Balancing is done at ss with the placement
+  estimate. The spread is smaller at tt and ff, since buffer delay scales with
+  the corner and the pads with it, but routing changes the wire RC, so the
+  spread is read again on the routed layout.
+
+The insertion delay is about 1 ns longer than the tool's tree (5.05 to
+5.37 ns at ss against 3.67 to 4.48 ns on the same input), since the trunk takes
+five buffer stages to reach the taps and the pads add to them. Between two
+registers of one column the clock paths part at most four levels above the
+leaves. Between columns they part at a trunk node, up to about 2.4 ns from the
+pin, and the 5% derates on the unshared parts cost up to about 0.24 ns of
+setup on such paths. The figures of the flow's runs are in the run records.
 
 Stage margins
 -------------
