@@ -63,20 +63,26 @@ chains: place
 	$(STAGE) chains $(DESIGN)/5_chains.odb $(STAMPS)/place flow/chains.tcl $(COMMON) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/chains.tcl
 
-# The clock tree stage: the tool's tree builder (stock) or the trees designed from trunk
-# and taps (designed; specification, Clock trees)
+# The clock tree stage: the tool's tree builder (stock), the trees designed from trunk
+# and taps (designed), or the designed trees balanced again on global routes (balanced;
+# specification, Clock trees)
 CLOCK_TREE ?= designed
 ifeq ($(CLOCK_TREE),designed)
 CTS_INPUTS := flow/cts_designed.tcl flow/clock_trunk.tcl
+CTS_COMMAND := $(OPENROAD) flow/cts_designed.tcl
+else ifeq ($(CLOCK_TREE),balanced)
+CTS_INPUTS := flow/cts_designed.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/balance_trees.tcl
+CTS_COMMAND := bash -c '$(OPENROAD) flow/cts_designed.tcl && $(OPENROAD) flow/balance_trees.tcl'
 else ifeq ($(CLOCK_TREE),stock)
 CTS_INPUTS := flow/cts.tcl
+CTS_COMMAND := $(OPENROAD) flow/cts.tcl
 else
-$(error CLOCK_TREE is stock or designed, not $(CLOCK_TREE))
+$(error CLOCK_TREE is stock, designed or balanced, not $(CLOCK_TREE))
 endif
 
 cts: chains
 	$(STAGE) cts $(DESIGN)/6_cts.odb $(STAMPS)/chains $(CTS_INPUTS) $(COMMON) $(CONSTRAINTS) \
-	  -- $(OPENROAD) $(firstword $(CTS_INPUTS))
+	  -- $(CTS_COMMAND)
 
 global_route: cts
 	$(STAGE) global_route $(DESIGN)/7_global_route.odb $(STAMPS)/cts flow/global_route.tcl flow/estimate.tcl \

@@ -734,6 +734,33 @@ A pad takes 0.21 ns at ss, and going from clkbuf_16 to clkbuf_8 adds 0.02 ns
 list, so a buffer is the smallest step of delay that the library offers here,
 and a leaf's error after the trim is up to about 0.1 ns.
 
+Balancing on the global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement estimate does not hold for the trunk's tap nets and the upper
+nets of the columns: they run several hundred micrometres, and the global
+routes made them heavier than estimated and not by the same amount in each
+column. Balanced on the estimate to a spread of 0.320 ns at ss, the trees of
+run 15 spread by 0.815 ns at the end of its global route stage. A variant of
+the clock tree stage (``make CLOCK_TREE=balanced``, ``flow/balance_trees.tcl``
+with ``flow/clock_balance.tcl``) therefore balances the designed trees once
+more in a session of its own after the stage's repair, with the arrivals timed
+on global routes. It is in trial and not yet the flow's default.
+
+#. The block is routed as the global route stage routes it.
+#. The roots are found again as the loads of the trunk's tap nets, and the
+   leaves by their names, with their pads.
+#. The target of each clock is its median root, SRAM clocks left out, so that
+   a late root loses pads rather than every other root gaining them.
+#. Each root is padded, or loses pads, toward the target in two rounds, then
+   each leaf in two rounds (at most four pads on a leaf). SRAM clocks are
+   rounded down as before. Each round routes the changed nets again and times
+   the trees on the new routes.
+
+The repair that follows in the global route stage must run in a session of
+its own: in the session that changed the trees on global routes,
+``repair_design`` stopped on the estimate (EST-0104).
+
 Sizes
 ~~~~~
 
