@@ -102,7 +102,8 @@ eco: fill
 	  -- $(OPENROAD) flow/eco.tcl
 
 eco_last: eco
-	$(STAGE) eco_last $(DESIGN)/11_eco_last.odb $(STAMPS)/eco flow/eco_last.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_split.tcl flow/eco_clock.tcl $(COMMON) $(CONSTRAINTS) \
+	$(STAGE) eco_last $(DESIGN)/11_eco_last.odb $(STAMPS)/eco flow/eco_last.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_split.tcl flow/eco_clock.tcl \
+	  flow/clock_trunk.tcl flow/clock_balance.tcl $(COMMON) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/eco_last.tcl
 
 final: eco_last

@@ -121,11 +121,9 @@ proc routed_spread {roots ranges port} {
   return [format "%s %.3f to %.3f ns, spread %.3f ns" $port $low $high [expr {$high - $low}]]
 }
 
-# Pad or unpad each unit toward its clock's target, route the changed nets again and
-# return the units
-proc pad_to_targets {units targets ranges label max_pads report} {
+# Pad or unpad each unit toward its clock's target, and return the units
+proc shift_units {units targets ranges label max_pads} {
   global clock_pad_delay clock_pad_buffer
-  global_route -start_incremental
   set changed {}
   set added 0
   set removed 0
@@ -146,11 +144,40 @@ proc pad_to_targets {units targets ranges label max_pads report} {
     lappend changed $unit
   }
   puts "clock_balance: $label, $added pads added, $removed taken off"
+  return $changed
+}
+
+# Shift the units, route the changed nets again and time them on the new routes
+proc pad_to_targets {units targets ranges label max_pads report} {
+  global_route -start_incremental
+  set changed [shift_units $units $targets $ranges $label $max_pads]
   detailed_placement
   global_connect
   global_route -end_incremental -congestion_report_file $report
   estimate_parasitics -global_routing
   return $changed
+}
+
+# Target each clock's median root, SRAM clocks left out, so that late roots lose pads
+proc median_targets {roots ranges} {
+  set targets [dict create]
+  foreach port [lsort -unique [lmap root $roots {dict get $root port}]] {
+    set middles [lsort -real [lmap root $roots {expr {[dict get $root port] eq $port && [dict get $root kind] ne "sram" ?
+      [middle $ranges [dict get $root name]] : [continue]}}]]
+    dict set targets $port [lindex $middles [expr {[llength $middles] / 2}]]
+    puts "clock_balance: [routed_spread $roots $ranges $port]"
+  }
+  puts "clock_balance: targets $targets ns"
+  return $targets
+}
+
+# Shift the roots once on the parasitics in place, as an ECO round's first change
+proc balance_roots {} {
+  global routed_pins
+  set routed_pins [dict create]
+  set roots [routed_roots]
+  set ranges [routed_ranges $roots]
+  shift_units $roots [median_targets $roots $ranges] $ranges "roots on routed parasitics" 12
 }
 
 proc balance_on_global_routes {rounds report_stem} {
@@ -160,16 +187,7 @@ proc balance_on_global_routes {rounds report_stem} {
   set leaves [routed_leaves]
   puts "clock_balance: [llength $roots] roots, [llength $leaves] leaves"
 
-  # Target each clock's median root, so that late roots lose pads
-  set ranges [routed_ranges $roots]
-  set targets [dict create]
-  foreach port [lsort -unique [lmap root $roots {dict get $root port}]] {
-    set middles [lsort -real [lmap root $roots {expr {[dict get $root port] eq $port && [dict get $root kind] ne "sram" ?
-      [middle $ranges [dict get $root name]] : [continue]}}]]
-    dict set targets $port [lindex $middles [expr {[llength $middles] / 2}]]
-    puts "clock_balance: before, [routed_spread $roots $ranges $port]"
-  }
-  puts "clock_balance: targets $targets ns"
+  set targets [median_targets $roots [routed_ranges $roots]]
 
   for {set round 1} {$round <= $rounds} {incr round} {
     set roots [pad_to_targets $roots $targets [routed_ranges $roots] "roots, round $round" 12 \

@@ -16,6 +16,14 @@ foreach suffix {.odb _slow.spef _typical.spef _fast.spef} {
   file copy $last_main_dir/10_eco$suffix $last_folder/pcc/10_eco$suffix
 }
 
+# The designed trees' roots are balanced once more on the routed parasitics, as this
+# round's first change. In run 15 the ECO rounds ended at -0.189 ns on a path from column
+# 5, whose root came out 0.7 ns later than column 7's once routed; the roots had been
+# balanced on the placement estimate (specification, Clock trees). A root later than its
+# clock's median root loses a pad, one earlier gains one, for each 0.21 ns.
+set clock_pad_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_pad_delay 0.21
+
 # Run the round there; eco_round.tcl sets the split length when it reads eco_split.tcl,
 # so set the shorter length right after
 set env(BUILD_DIR) $last_folder
@@ -27,6 +35,18 @@ proc source {path args} {
   uplevel 1 [list source_file $path {*}$args]
   if {[file tail $path] eq "eco_split.tcl"} {
     set ::split_min_length $::last_split_length
+  }
+  if {[file tail $path] eq "eco_clock.tcl"} {
+    uplevel 1 [list source_file [file dirname $path]/clock_trunk.tcl]
+    uplevel 1 [list source_file [file dirname $path]/clock_balance.tcl]
+    rename ::rehome_far_clock_sinks ::rehome_stock_sinks
+    proc ::rehome_far_clock_sinks {} {
+      if {[designed_clock_trees]} {
+        set ::scale [$::block getDbUnitsPerMicron]
+        balance_roots
+      }
+      return [rehome_stock_sinks]
+    }
   }
 }
 source [file dirname [info script]]/eco_round.tcl
