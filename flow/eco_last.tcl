@@ -24,6 +24,54 @@ foreach suffix {.odb _slow.spef _typical.spef _fast.spef} {
 set clock_pad_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_pad_delay 0.21
 
+# Split each net whose driver is over its capacitance limit at the middle of its pins,
+# toward its farthest load, however short the pins' span. In run 15 the rounds left
+# bank_rdata0[53] in the south channel at 0.364 pF (limit 0.351) and 1.82 ns of slew at a
+# load 125 um from its flop: its routed wire detoured, the wire read back from the
+# database did not reach the load, and by the pins the span was under the split length.
+proc split_overloaded_nets {} {
+  tee -quiet -variable text "report_check_types -max_capacitance -violators"
+  set inserted 0
+  set in_capacitance 0
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "max capacitance"} {
+      set in_capacitance 1
+      continue
+    }
+    if {[regexp {^max (slew|fanout)} $line]} {
+      set in_capacitance 0
+      continue
+    }
+    if {!$in_capacitance || ![string match "*(VIOLATED)" $line]} continue
+    set driver [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+    if {![llength $driver]} {
+      set driver [get_pins -quiet [lindex $line 0]]
+    }
+    if {![llength $driver] || [get_property $driver direction] ne "output"} continue
+    set net [get_nets -of_objects $driver]
+    set from [pin_location $driver]
+    set farthest ""
+    set longest 0.0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      if {[string match ANTENNA_* [get_full_name $load]]} continue
+      set at [pin_location $load]
+      if {![llength $at]} continue
+      set span [expr {abs([lindex $at 0] - [lindex $from 0]) + abs([lindex $at 1] - [lindex $from 1])}]
+      if {$span > $longest} {
+        set longest $span
+        set farthest $load
+      }
+    }
+    if {$farthest eq ""} continue
+    set length $::split_min_length
+    set ::split_min_length 0.0
+    incr inserted [split_toward [get_full_name $net] $farthest capacitance]
+    set ::split_min_length $length
+  }
+  return $inserted
+}
+
 # Run the round there; eco_round.tcl sets the split length when it reads eco_split.tcl,
 # so set the shorter length right after
 set env(BUILD_DIR) $last_folder
@@ -35,19 +83,29 @@ proc source {path args} {
   uplevel 1 [list source_file $path {*}$args]
   if {[file tail $path] eq "eco_split.tcl"} {
     set ::split_min_length $::last_split_length
+    rename ::split_long_wires ::split_slow_loads
+    proc ::split_long_wires {} {
+      return [expr {[split_slow_loads] + [split_overloaded_nets]}]
+    }
   }
   if {[file tail $path] eq "eco_clock.tcl"} {
     uplevel 1 [list source_file [file dirname $path]/clock_trunk.tcl]
     uplevel 1 [list source_file [file dirname $path]/clock_balance.tcl]
-    rename ::rehome_far_clock_sinks ::rehome_stock_sinks
-    proc ::rehome_far_clock_sinks {} {
-      if {[designed_clock_trees]} {
-        set ::scale [$::block getDbUnitsPerMicron]
-        balance_roots
-      }
-      return [rehome_stock_sinks]
-    }
   }
+}
+
+# Balance the roots right before the round's first repair, after the round has started
+# incremental global routing: pads put in before that got no routing guides, and the
+# detailed router left their nets unrouted (4 nets in run 15's first try)
+rename repair_design repair_design_tool
+set roots_balanced 0
+proc repair_design {args} {
+  if {!$::roots_balanced && [designed_clock_trees]} {
+    set ::scale [$::block getDbUnitsPerMicron]
+    balance_roots
+  }
+  set ::roots_balanced 1
+  uplevel 1 [list repair_design_tool {*}$args]
 }
 source [file dirname [info script]]/eco_round.tcl
 
