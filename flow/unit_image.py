@@ -39,7 +39,7 @@ OTHER_LIMIT = 0.005
 # Clock cells of the tool's tree builder, and of the designed trees (trunk, taps, columns,
 # gate feeds, SRAM clock drivers and their pads; specification, Clock trees)
 CLOCK_NAME = re.compile(r"^(clkbuf|clkload|clkinv|delaybuf)_|_pin_buffer$|\.u_sram_clk\d_buffer$"
-                        r"|^(core_clk|pclk)_(trunk|tap|column|gate)(_|$)|_clk[01]_(driver|buffer|pad_\d+)$")
+                        r"|^(core_clk|pclk)_(trunk|tap|column|gate)(_|$)|_clk[01]_(driver_|buffer_)?(driver|buffer|pad_\d+)$")
 REPAIR_NAME = re.compile(
     r"^(place|hold|wire|rebuffer|input|output|load_slew|max_cap|max_length|fanout|split|clone"
     r"|eco_split_|scan_input_|scan_output_)[0-9_]*$")
