@@ -33,7 +33,7 @@ Target             Script                                    Result in ``build/p
 ``global_place``   ``flow/global_place.tcl``                 ``4_1_global.odb``               3
 ``place``          ``flow/place.tcl``                        ``4_place.odb``                  3
 ``chains``         ``flow/chains.tcl``                       ``5_chains.odb``                 3
-``cts``            ``flow/cts.tcl``                          ``6_cts.odb``                    3
+``cts``            ``flow/cts_designed.tcl``                 ``6_cts.odb``                    3
 ``global_route``   ``flow/global_route.tcl``,                ``7_global_route.odb``           4
                    ``flow/estimate.tcl``
 ``detail_route``   ``flow/detail_route.tcl``                 ``8_route.odb``                  12
@@ -143,8 +143,9 @@ table gives their content, and where the flow sets it.
        each clock pin
      - ``clock_buffers`` and ``clock_root_buffer`` in ``flow/settings.tcl``
    * - SRAM clock buffers
-     - the master of the nearest leaf buffer (clkbuf_16 on this block)
-     - ``flow/cts.tcl``
+     - clkbuf_8 beside the pin, fed by a clkbuf_16 at the tap; with the tool's
+       builder, the master of the nearest leaf buffer
+     - ``flow/cts_designed.tcl``, ``flow/cts.tcl``
    * - clock gates
      - sdlclkp_2, with its test enable on ``scan_en``
      - the RTL's clock gate wrapper
@@ -465,6 +466,12 @@ each, and where no run recorded one, the table says so.
    * - eco_last
      - one more round with a 250 um split length
      - run 11's rounds left a path whose last wire was 297 um
+   * - eco_last
+     - the designed trees' roots padded or unpadded to the median root on
+       routed parasitics, and nets over their capacitance limit split at the
+       middle of their pins
+     - run 15's rounds ended at -0.193 ns on a path from the latest routed
+       root, and left one net at 0.364 pF whose wire detoured
    * - final
      - views from ``11_eco_last`` unless ``FINAL_FROM`` names another
        database

@@ -761,6 +761,12 @@ The repair that follows in the global route stage must run in a session of
 its own: in the session that changed the trees on global routes,
 ``repair_design`` stopped on the estimate (EST-0104).
 
+In the flow as it stands the last ECO round balances the roots once more, on
+the routed parasitics, by the same rule and inside the round's incremental
+global route, so that the new pads' nets get routing guides. On run 15 it
+took the routed spread of the roots from 0.867 to 0.483 ns as timed in the
+round, and the final spread is 0.472 ns at ss.
+
 Sizes
 ~~~~~
 
@@ -819,8 +825,8 @@ routing: global routing's margin is the part of it that is left for detailed
 routing. The ECO stage repairs the routed design to 0.1 ns with extracted
 parasitics. The losses below are the fall of the worst ``core_clk`` setup slack
 at ss_100C_1v60 from each stage to the next, as measured on the layout of the
-frozen RTL with its one-bit registers kept apart, built from a clean checkout
-(run record 'A clean rebuild at fixed thread counts'). The first stage times
+frozen RTL with its one-bit registers kept apart, on the designed clock trees
+(run record 'Designed clock trees from a clean checkout'). The first stage times
 with ideal clocks, the next with propagated clocks, then with the mixed
 estimate of global routing (nets under 10 fF from their placement, the rest
 from their global routes), then with the flow's extraction at maximum RC, and
@@ -829,10 +835,10 @@ last with the sign-off command's own extraction, after the ECO rounds.
 ==============  ============  =====================================
 Stage           Setup margin  Measured loss to the next stage
 ==============  ============  =====================================
-placement       0.30 ns       0.046 ns (+0.315 to +0.269)
-clock tree      1.00 ns       0.500 ns (+0.269 to -0.231)
-global route    0.40 ns       0.199 ns (-0.231 to -0.430)
-detailed route  0.00 ns       -0.534 ns, a gain with the ECO (-0.430 to +0.104)
+placement       0.30 ns       0.176 ns (+0.315 to +0.139)
+clock tree      1.00 ns       0.675 ns (+0.139 to -0.536)
+global route    0.40 ns       0.313 ns (-0.536 to -0.849)
+detailed route  0.00 ns       -0.889 ns, a gain with the ECO (-0.849 to +0.040)
 sign-off        0.00 ns       none, the slack is final
 ==============  ============  =====================================
 
@@ -847,5 +853,9 @@ stage reaches +0.261 ns whatever its margin (0.6, 1.0 and 1.1 ns tried; the
 worst path, into ``u_filter.cross_q_co[28]``, goes no further), and the ECO
 rounds repair what routing takes after that; with 1.0 ns it takes more of the
 paths below the worst up to the margin, and detailed routing then lost 0.081
-ns where it had lost 0.333 ns. ``make margins`` fails unless the margins
+ns where it had lost 0.333 ns. On the designed trees the clock tree stage
+ends lower (+0.139 ns) and the stages after it lose more, since the trees'
+balance, made on the placement estimate, does not hold on routed wires
+(specification, Clock trees, Balancing on the global routes); the losses
+stay within the margins. ``make margins`` fails unless the margins
 cover the losses.

@@ -22,7 +22,11 @@ through the ECO stages as they now are: the rounds read the constraints after
 the parasitics, and the last round swaps no pins. Run 14 is the whole flow again
 from a clean checkout at fixed thread counts, with every stage that has
 parasitics reading them before the constraints and no pin swaps in any ECO
-round; its last round was rerun once at a later commit.
+round; its last round was rerun once at a later commit. Run 15 is the flow with
+the designed clock trees, its stages to global route built from an empty build
+folder and the rest in a second clean clone, and its last ECO round rerun twice
+at later commits, the second time with the clock roots balanced on routed
+parasitics.
 
 ===========================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 Run                          Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cells    Cell area
@@ -41,6 +45,7 @@ Run                          Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (
 12-mixed-estimate            4552e2a  GDS, sign-off   +0.004    0.0       -0.009     0         0      44,235   0.623 mm2
 13-port-reference            3ebf16e  GDS, sign-off   +0.103    0.0       +0.040     0         0      44,235   0.622 mm2
 14-clean-rebuild             e636116  GDS, sign-off   +0.104    0.0       +0.042     0         0      44,235   0.622 mm2
+15-designed-clock-trees      0cf26ff  GDS, sign-off   +0.040    0.0       +0.046     0         0      44,235   0.636 mm2
 ===========================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 
 Cells are counted after synthesis; cell area is the placed standard-cell area

@@ -11,61 +11,63 @@ clock.
 
 ![Layout by unit](runs/images/units.png)
 
-The picture shows the layout of run 14 with the standard cells coloured by
+The picture shows the layout of run 15 with the standard cells coloured by
 the unit that they serve (by name, or else by the registers that they feed)
 and the clock-tree and repair cells in grey: the delay-line macros along the
 north edge, the tap banks along the south edge, and the logic in the band
 between the rows and in the centre of the south row. `runs/images/routed.png`
-shows run 14's routed layout.
+shows run 15's routed layout.
 
 Status
 ------
 
-The sign-off command gives SIGNOFF PASS, 28 checks passed, on run 14's
+The sign-off command gives SIGNOFF PASS, 28 checks passed, on run 15's
 layout, and the project's own checks pass on it, so the layout is signed off.
-Run 14 is the whole flow from a clean clone with an empty build folder: `make
-final` at commit f00a9db, then, after the last ECO round learned to split a
-net at any of its slow loads, the clone moved to commit e636116, where `make
-final` reran only the last round and the final views and `make signoff
-THREADS=12 SIGNOFF_FLAGS=--record` ran with every stage up to date (run record
-'A clean rebuild at fixed thread counts'). Every stage runs at the thread
-count fixed in `flow/settings.tcl`, and the synthesized netlist and the
-placed, stitched and clock-tree databases came out byte for byte run 12's, so
-`make signoff` on a clean checkout rebuilds this layout with nothing else on
-the command line. The cell count is over the requirements' 36,000, and that
-stays open in `signoff/pending`. RTL freeze is declared at commit 57c676a:
+Run 15 is the flow on the designed clock trees (specification, Clock trees),
+which the clock tree stage builds by default: a balanced trunk to eight taps,
+local trees by halving, and the clock gates and SRAM clocks as balanced
+roots. Its stages up to global route were built from an empty build folder in
+a clean clone and came out byte for byte equal in a second clean clone, which
+carried the layout on through the ECO stages; `make final` and `make signoff
+THREADS=12 SIGNOFF_FLAGS=--record` ran at commit 0cf26ff with every stage up
+to date (run record 'Designed clock trees from a clean checkout'). Every stage
+runs at the thread count fixed in `flow/settings.tcl`, so `make signoff` on a
+clean checkout of that commit, or of a later one with the same stage inputs,
+rebuilds this layout with nothing else on the command line. Two things are
+over the requirements and stay open in `signoff/pending`: the cell count and
+the routed utilization (45.99%). RTL freeze is declared at commit 57c676a:
 after it, an RTL change needs a reason from a report, a review or a failing
 test. The flow synthesizes the frozen RTL to 44,235 cells and places it on
 the fixed outline of 3214.48 um by 1071.68 um (3.445 mm2, specification,
 Floorplan). Timing is at ss_100C_1v60 with 5% OCV and the clock
 uncertainties; the sign-off figures are in `runs/signoff.csv`.
 
-| Target | Specification | Measured (run 14 unless named) | State |
+| Target | Specification | Measured (run 15 unless named) | State |
 |---|---|---|---|
 | core_clk, placed, ideal clocks | WNS -0.63 ns or better | +0.315 ns | met |
-| core_clk after the clock tree | 12.5 ns, 1.0 ns margin | +0.269 ns, no endpoint fails | met, margin not reached |
-| core_clk, routed, sign-off extraction | 12.5 ns | +0.104 ns at ss (func), +0.541 ns (shift), after four ECO rounds and the last round | met |
+| core_clk after the clock tree | 12.5 ns, 1.0 ns margin | +0.139 ns, no endpoint fails | met, margin not reached |
+| core_clk, routed, sign-off extraction | 12.5 ns | +0.040 ns at ss (func), +0.244 ns (shift), after four ECO rounds and the last round | met |
 | pclk, sign-off | 20 ns | met | met |
-| Hold, every corner, sign-off | no violation | +0.300 ns at ss, +0.102 ns at tt, +0.042 ns at ff | met |
+| Hold, every corner, sign-off | no violation | +0.361 ns at ss, +0.119 ns at tt, +0.046 ns at ff | met |
 | Cells after synthesis | about 36,000 | 44,235 (frozen RTL) | open: planned size corrected to about 44,500 |
-| Utilization (cells over core outside macros and keep-outs) | 45% routed | 44.97% after the ECO rounds | met |
+| Utilization (cells over core outside macros and keep-outs) | 45% routed | 45.99% after the ECO rounds (run 14, stock trees: 44.97%) | open |
 | Outline | fixed, 3214.48 x 1071.68 um, at most 3,445,000 um2 | 3214.48 x 1071.68 um (3,444,894 um2) | met |
-| core_clk skew | 0.35 ns at ss (aim) | 0.813 ns at ss with the stock tree (spread at the clock tree stage); 0.320 ns with the designed tree in trial, not in the flow | open |
+| core_clk skew | 0.35 ns at ss (aim) | spread 0.320 ns at the clock tree stage, 0.472 ns routed (run 14's stock trees: 1.016 ns); sign-off skew 0.45 ns | open: met before routing, not after |
 | Global-route overflow | none | 0 before and after repair | met |
 | Detailed-route violations | none | 0 markers; sign-off routing and LVS pass | met |
 | DRC (the kit's deck) | clean | clean; density not checked | met |
 | Antenna violations | none | none | met |
-| Slew and load | within the limits | within at every corner, after the last round split `bank_addr[11]` (2.23 ns before it) | met |
-| Clock-pin slew at typical | at most 150 ps | 114.00 ps at worst | met |
-| Correlation, global route against extraction | median within 5%, 95% within 10% | median 2.20%, 100% within 10%, with nets under 10 fF estimated from placement | met |
-| Stage margins | each stage's margin covers its loss | clock tree 0.500 ns within 1.00, global route 0.199 ns within 0.40, detailed route gains 0.534 ns through the ECO | met |
+| Slew and load | within the limits | within at every corner, after the last round split `bank_rdata0[52]` and `[53]` | met |
+| Clock-pin slew at typical | at most 150 ps | 113.71 ps at worst | met |
+| Correlation, global route against extraction | median within 5%, 95% within 10% | median 2.21%, 100% within 10%, with nets under 10 fF estimated from placement | met |
+| Stage margins | each stage's margin covers its loss | clock tree 0.675 ns within 1.00, global route 0.313 ns within 0.40, detailed route gains 0.889 ns through the ECO | met |
 | Sample interval | 16 cycles | 16.00 (`workload`) | met |
 | Taps per branch | 24 to 40 | 24 | met |
 | Latency, received to cancelled | at most 20 cycles | 9 | met |
 | Bench | every run passes | 16 of 16 items | met |
 | Coverage | 90% of lines and branches | 99.3% lines, 99.3% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | met |
-| Power, IR drop | - | 113.4 mW, 11.4 mV (0.63%) from the straps' ends | met |
+| Power, IR drop | - | 120.3 mW (21.5 mW in the clock trees), 12.2 mV (0.68%) from the straps' ends | met |
 | Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | met |
 
 What is closed: the specification, interface and review table; T = 24 by the
@@ -76,23 +78,28 @@ timing; global routing without overflow; routing without shorts, LVS and DRC
 clean; antennas; setup after routing; slew and load, and the clock-pin slew
 at tt; the rtl comparison, equivalence and gate simulation; hold at every
 corner; IR drop and power; full sign-off; the flow from synthesis to GDS,
-with scan chains, clock trees, slew, load and hold repair at all three corners, antenna repair at global route and
-after routing, and an ECO stage that repairs with the extracted parasitics,
-moves far clock sinks to nearer leaves, splits long routed wires and routes its
-changes in rounds, built from a clean checkout; the correlation of the setup
-estimate after global routing, which takes nets under 10 fF from placement;
-the stage margins; the project's own checks, each seen to fail on a damaged
+with scan chains, designed clock trees found by query, slew, load and hold
+repair at all three corners, antenna repair at global route and after
+routing, and an ECO stage that repairs with the extracted parasitics, splits
+long routed wires at any of their slow loads and routes its changes in
+rounds, with a last round that also balances the clock roots on routed
+parasitics; the correlation of the setup estimate after global routing; the
+stage margins; the project's own checks, each seen to fail on a damaged
 input.
 
 What is open: the cell count, 23% above the requirements' 36,000 at the
-lowest T the architecture accepts, with its figure in `signoff/pending`; and
-the clock trees, which are still the tool's stock trees (0.813 ns of
-`core_clk` spread at ss). A designed trunk-and-tap structure
-(`flow/cts_designed.tcl`, specification, Clock trees) reaches 0.320 ns at the
-clock tree stage but loses 0.28 ns more setup at global route, so it is in
-trial and not in the flow. The hand-off views are built (`make views`, with
-their checks), but release 1.0 is not: its build, `make views` on the
-release commit and `signoff run signoff/pcc.toml --release`, has not been run.
+lowest T the architecture accepts; the routed utilization, 45.99% against
+45%, since the designed trees add 11,700 um2 of cells (both in
+`signoff/pending`); and the skew aim. The designed trees spread `core_clk` by
+0.320 ns at the clock tree stage but by 0.472 ns routed, because they are
+balanced on the placement estimate and the tap nets and column nets come out
+heavier once routed. A variant that balances them again on global routes
+(`make CLOCK_TREE=balanced`, in trial) reached 0.405 ns there and -0.730 ns
+routed, and was not taken through its ECO. The hand-off views are built
+(`make views`, with their checks), but not yet on run 15, and release 1.0 is
+not: its build, `make views` on the release commit and `signoff run
+signoff/pcc.toml --release`, has not been run. The integration guide and the
+flow baseline give run 14's figures.
 
 Weaknesses that are known and not yet removed: three mutants survive the
 bench, and a probe of random legal stimulus found no way to show any of them
@@ -102,15 +109,15 @@ window before any output uses them, because EN and CONJ_TX are copied
 together. A write-pending flag that a dropped request leaves set differs only
 after a core reset pulse under about 35 ns, against the interface's 200 ns.
 An LMS hold-state write that lands in another entry shows only from a
-power-up state of zeros, and the mutants check starts from ones. The ECO
-rounds split a slow net at its first violating load only; the last round
-tries every load (run 14 needed it for one net). The clock tree stage ends at
-+0.269 ns against its 1.0 ns margin because its repair stops there, not
-because of the RTL (run 14's record, The worst setup paths after the clock
-tree), so the ECO stage still carries the routed design from -0.430 ns. The
-GDS reaches 0.24 um below the die (the bottom row's rail and the met4 straps)
-and the n-well 0.19 um past the west and east edges, since the die equals
-the core (integration guide, Outline and keep-outs).
+power-up state of zeros, and the mutants check starts from ones. The routed
+design reaches the ECO at -0.849 ns, outside what the stage margins aim at,
+and on the designed trees the four ECO rounds end at -0.193 ns on a path
+whose launch clock is 0.72 ns late; only the last round's root balancing
+closes it (+0.040 ns). The designed trees cost 1 ns more insertion delay and
+6.9 mW more power than the stock trees. The GDS reaches 0.24 um below the die
+(the bottom row's rail and the met4 straps) and the n-well 0.19 um past the
+west and east edges, since the die equals the core (integration guide,
+Outline and keep-outs).
 
 Documents
 ---------
@@ -154,14 +161,18 @@ in two hours). These run-time settings (`ANTENNA_ROUNDS`, `ECO_ROUNDS`,
 `DRT_END_ITER`, `FINAL_FROM`) change the layout, so the stamps hash them too
 when they are set; the signed-off layout is built with none of them set.
 `ECO_ROUNDS` bounds the ECO stage's rounds (default 4; a round moves far
-clock-leaf sinks to nearer leaves, repairs setup by sizing without pin swaps,
-splits long routed wires that break the slew limit or slow a path below the
-setup margin, routes the changes, repairs antennas and extracts again, 10 to
-30 minutes at 12 threads on run 14, and the stage stops once a round leaves
-no setup, hold, slew or load miss). The `eco_last` stage then runs one more
-round on that result in `build/eco_last`, splitting wires from 250 um instead
-of 300 um and trying every slow load of a net, and the final views are
-written from it. `FINAL_FROM=9_fill` writes the final views without the ECO
+clock-leaf sinks of the tool's trees to nearer leaves, repairs setup by sizing
+without pin swaps, splits long routed wires at any slow load or where they
+slow a path below the setup margin, routes the changes, repairs antennas and
+extracts again, 10 to 40 minutes at 12 threads on run 15, and the stage stops
+once a round leaves no setup, hold, slew or load miss). The `eco_last` stage
+then runs one more round on that result in `build/eco_last`: it first pads or
+unpads the designed trees' roots toward the median root on the routed
+parasitics, splits wires from 250 um instead of 300 um and splits nets over
+their capacitance limit at the middle of their pins, and the final views are
+written from it. `CLOCK_TREE=stock` builds the tool's trees and
+`CLOCK_TREE=balanced` the designed trees balanced again on global routes (in
+trial); either changes the layout. `FINAL_FROM=9_fill` writes the final views without the ECO
 stage.
 
 | Target | Result |
@@ -171,7 +182,7 @@ stage.
 | `make scan` | `build/pcc/3_scan.odb`, scan flip-flops in place |
 | `make place` | `build/pcc/4_place.odb`, placed and repaired |
 | `make chains` | `build/pcc/5_chains.odb`, scan chains stitched |
-| `make cts` | `build/pcc/6_cts.odb`, clock trees, setup and hold repair |
+| `make cts` | `build/pcc/6_cts.odb`, the designed clock trees, setup and hold repair |
 | `make global_route` | `build/pcc/7_global_route.odb` |
 | `make detail_route` | `build/pcc/8_route.odb` and its extracted timing |
 | `make fill` | `build/pcc/9_fill.odb` |
