@@ -366,6 +366,26 @@ if {![info exists ::env(STEP)]} {
     file copy -force $work_dir/pcc_$name.lib $out_dir/pcc_$name.lib
     puts "timing_views: wrote $out_dir/pcc_$name.lib"
   }
+
+  # Record the stage and commit of each view for the manifest
+  read_db $::env(ODB)
+  set property [odb::dbStringProperty_find [ord::get_db_block] flow_stage]
+  set stage [expr {$property eq "NULL" ? "unrecorded" : [$property getValue]}]
+  set commit [exec git -C $repo_dir rev-parse HEAD]
+  if {[exec env GIT_OPTIONAL_LOCKS=0 git -C $repo_dir status --porcelain --untracked-files=no] ne ""} {
+    append commit +modified
+  }
+  set records {}
+  foreach name [dict values $view_corners] {
+    foreach mode $modes {
+      lappend records [join [list pcc_${mode}_$name.sdc $stage $commit "flow/timing_views.tcl, $mode mode"] \t]
+    }
+    lappend records [join [list pcc_$name.lib $stage $commit "[file normalize $::env(SPEF)_[dict keys [dict filter $view_corners value $name]].spef]"] \t]
+  }
+  set channel [open ${out_dir}_timing.sources w]
+  puts $channel [join $records \n]
+  close $channel
+  puts "timing_views: [llength $records] views recorded in [file tail $out_dir]_timing.sources"
   puts "timing_views: done in [expr {[clock seconds] - $started}] s"
   exit 0
 }

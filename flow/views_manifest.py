@@ -55,7 +55,7 @@ def main():
         if name == args.out or not os.path.isfile(path):
             continue
         stage, commit, source = recorded.get(name, ["unrecorded", "unrecorded", "unrecorded"])
-        if name not in recorded:
+        if name not in recorded or "unrecorded" in (stage, commit):
             unrecorded.append(name)
         rows.append([name, str(os.path.getsize(path)), sha256(path), stage, commit, source])
         print(f"views_manifest: {name} {rows[-1][1]} bytes, stage {stage}")
@@ -64,12 +64,13 @@ def main():
     for name in sorted(set(recorded) - {row[0] for row in rows}):
         stop(f"{name} is recorded but not in {args.folder}")
 
+    if unrecorded:
+        stop(f"no stage or commit recorded for {', '.join(unrecorded)}")
+
     with open(os.path.join(args.folder, args.out), "w") as handle:
         handle.write("\t".join(COLUMNS) + "\n")
         for row in rows:
             handle.write("\t".join(row) + "\n")
-    if unrecorded:
-        print(f"views_manifest: note: no stage or commit recorded for {', '.join(unrecorded)}")
     print(f"views_manifest: {len(rows)} files in {os.path.join(args.folder, args.out)}")
 
 
