@@ -10,15 +10,19 @@ its inputs, its thread count or one of the run-time settings ``DRT_END_ITER``,
 ``ANTENNA_ROUNDS``, ``ECO_ROUNDS`` and ``FINAL_FROM`` changes.
 
 This page is the baseline for the next block on this flow. Figures measured
-on ``pcc`` come from run 14, the last signed-off layout, which the whole flow
-built from a clean clone at the thread counts of the Stages table. They stand
-in tables that a later release run will replace.
+on ``pcc`` come from run 15, the last signed-off layout, built at the thread
+counts of the Stages table and signed off at commit 0cf26ff with every stage
+up to date (run record 'Designed clock trees from a clean checkout'). Its
+stages up to global route were built from an empty build folder in a clean
+clone, and the later stages in a second clean clone whose earlier stages came
+out byte for byte equal. The figures stand in tables that a later release run
+will replace.
 
-Run 14 was built just before two changes of this baseline that can change a
-layout. Its clock tree stage ran the tool's tree builder, which
-``make CLOCK_TREE=stock`` still selects, and its four ECO rounds split a slow
-net at its first violating load only (its last round already tried every such
-load).
+The clock tree stage builds the designed trees of the specification (section
+Clock trees). ``make CLOCK_TREE=stock`` selects the tool's tree builder
+(``flow/cts.tcl``), with which runs 1 to 14 were built, and
+``make CLOCK_TREE=balanced`` a variant in trial that balances the designed
+trees again on global routes. Either changes the layout.
 
 Stages
 ------
@@ -33,13 +37,15 @@ Target             Script                                    Result in ``build/p
 ``global_place``   ``flow/global_place.tcl``                 ``4_1_global.odb``               3
 ``place``          ``flow/place.tcl``                        ``4_place.odb``                  3
 ``chains``         ``flow/chains.tcl``                       ``5_chains.odb``                 3
-``cts``            ``flow/cts_designed.tcl``                 ``6_cts.odb``                    3
+``cts``            ``flow/cts_designed.tcl``,                ``6_cts.odb``                    3
+                   ``flow/clock_trunk.tcl``
 ``global_route``   ``flow/global_route.tcl``,                ``7_global_route.odb``           4
                    ``flow/estimate.tcl``
 ``detail_route``   ``flow/detail_route.tcl``                 ``8_route.odb``                  12
 ``fill``           ``flow/fill.tcl``                         ``9_fill.odb``                   12
 ``eco``            ``flow/eco.tcl`` and its round scripts    ``10_eco.odb``                   12
-``eco_last``       ``flow/eco_last.tcl``                     ``11_eco_last.odb``              12
+``eco_last``       ``flow/eco_last.tcl``,                    ``11_eco_last.odb``              12
+                   ``flow/clock_balance.tcl``
 ``final``          ``flow/final.tcl``, ``flow/stream.py``    ``final.odb``, ``.v``, ``.def``  12
                                                              and ``.gds``
 =================  ========================================  ===============================  =======
@@ -139,9 +145,11 @@ table gives their content, and where the flow sets it.
      - 110 cells, in the next table
      - ``flow/tech.tcl``, by rule from the slow Liberty
    * - clock-tree buffers
-     - clkbuf_4, clkbuf_8, clkbuf_16, with clkbuf_16 at the root and beside
-       each clock pin
-     - ``clock_buffers`` and ``clock_root_buffer`` in ``flow/settings.tcl``
+     - clkbuf_16 beside each clock pin and for the trunk, tree and leaf
+       buffers, clkbuf_8 for the gate and SRAM feeds and as a leaf's smaller
+       size, clkbuf_4 for pads, and all three for the tool's builder
+     - ``flow/cts_designed.tcl``, and ``clock_buffers`` and
+       ``clock_root_buffer`` in ``flow/settings.tcl``
    * - SRAM clock buffers
      - clkbuf_8 beside the pin, fed by a clkbuf_16 at the tap; with the tool's
        builder, the master of the nearest leaf buffer
@@ -170,8 +178,8 @@ table gives their content, and where the flow sets it.
      - diode_2
      - ``diode_cell`` in ``flow/settings.tcl``
    * - hold
-     - the buffers that hold repair picks from the usable cells (all 489 hold
-       buffers of run 14 are clkbuf_2), no delay cell
+     - the buffers that hold repair picks from the usable cells (all 91 hold
+       buffers of run 15 are clkbuf_2), no delay cell
      - the don't-use list
    * - ECO
      - buf_8 for wire splits, and the usable cells for sizing
@@ -232,30 +240,33 @@ extracted parasitics. ``make margins`` fails unless every margin covers its
 loss.
 
 ==============  ============  =============================================
-Stage           Setup margin  Loss to the next stage (run 14)
+Stage           Setup margin  Loss to the next stage (run 15)
 ==============  ============  =============================================
-placement       0.30 ns       0.046 ns (+0.315 to +0.269)
-clock tree      1.00 ns       0.500 ns (+0.269 to -0.231)
-global route    0.40 ns       0.199 ns (-0.231 to -0.430)
-detailed route  0.00 ns       a gain of 0.534 ns through the ECO stages
-                              (-0.430 to +0.104)
+placement       0.30 ns       0.176 ns (+0.315 to +0.139)
+clock tree      1.00 ns       0.675 ns (+0.139 to -0.536)
+global route    0.40 ns       0.313 ns (-0.536 to -0.849)
+detailed route  0.00 ns       a gain of 0.889 ns through the ECO stages
+                              (-0.849 to +0.040)
 sign-off        0.00 ns       none, the slack is final
 ==============  ============  =============================================
 
-The margins were set from the losses of run 11, built with a clock tree margin
-of 0.6 ns (0.484 ns from the clock tree stage to global routing and 0.333 ns
-more to detailed routing). The clock tree stage reaches about +0.26 ns whatever
-its margin, and the larger margin makes it repair more of the paths below the
-worst.
+The margins were set from the losses of run 11, built on the tool's trees with
+a clock tree margin of 0.6 ns (0.484 ns from the clock tree stage to global
+routing and 0.333 ns more to detailed routing). On those trees the clock tree
+stage reached about +0.26 ns whatever its margin, and the larger margin made it
+repair more of the paths below the worst. On the designed trees the stage ends
+lower and the routing stages lose more, because the trees are balanced on the
+placement estimate and that balance does not hold on routed wires
+(specification, Clock trees). The losses stay within the margins.
 
 The margins rest on the setup estimate after global routing, which takes each
 net under 10 fF from placement and the rest from its global route. ``make
 correlation`` compares it with the routed extraction on the 500 worst paths.
 
 =====================  =============  ============================
-Correlation            Required       Run 14's databases
+Correlation            Required       Run 15's databases
 =====================  =============  ============================
-Median error           5% at most     2.20%
+Median error           5% at most     2.21%
 Paths within 10%       95% at least   100%
 95th percentile error  none           4.65%
 =====================  =============  ============================
@@ -381,15 +392,35 @@ each, and where no run recorded one, the table says so.
      - a synchronizer's first stage kept directly ahead of its second
      - no chain ends on a first stage
    * - cts
-     - SRAM clock pins held off the tree, then each driven by a sibling of the
-       nearest leaf buffer
-     - the tree builder clocked the macros well ahead of the registers, and a
-       pin hung on a leaf net gave that leaf 164.9 ps of slew at tt (run 05)
+     - a ``core_clk`` trunk of clkbuf_16 from the strip's centre to eight taps
+       402 um apart (one tap for ``pclk``), and local trees halved down to
+       leaves of at most 16 registers and 100 um
+     - a clkbuf_16 leaf then holds every register clock pin at or below about
+       0.115 ns of slew at tt, against the limit of 0.150 ns
    * - cts
-     - sink clustering
+     - each clock gate moved to the centre of its registers, fed from its
+       column's tap by a clkbuf_8 beside it, and balanced as one more root
+     - the clkbuf_8 keeps the edge sharp over the wire from the tap, which is
+       up to 450 um long for a gate in the south row
+   * - cts
+     - each SRAM clock pin driven by a clkbuf_8 beside it, fed by a clkbuf_16
+       at the tap whose pads stand in the middle band
+     - the tool's builder clocked the macros well ahead of the registers, and
+       a pin hung on a leaf net gave that leaf 164.9 ps of slew at tt (run 05).
+       Pads beside the tap banks' clock pins overflowed global routing in the
+       south channel (35 edges).
+   * - cts
+     - the leaves trimmed within each root, each root padded with clkbuf_4 to
+       the latest root of its clock (0.21 ns a pad at ss, SRAM clocks rounded
+       down), and the leaves trimmed again to that target
+     - with every leaf trimmed straight to the latest leaf of its clock, 792
+       of 800 leaves took pads, and the worst setup slack after the repair was
+       0.14 ns lower
+   * - cts
+     - sink clustering, with ``CLOCK_TREE=stock`` only
      - set with the first clock trees, no run measured the choice
    * - cts
-     - no non-default rules, no dummy loads
+     - no non-default rules, and no dummy loads in the tool's builder
      - with the rules, the later repair stopped on a clock net (ODB-0445) and
        global routing underflowed its heap (GRT-0183), and no placeable dummy
        load was found (CTS-0118)
@@ -446,9 +477,10 @@ each, and where no run recorded one, the table says so.
        slew or load miss
      - one round left 2 setup endpoints and 45 slew misses (run 06)
    * - eco
-     - clock sinks over 150 um from their leaf, and three times the median,
-       moved to a leaf less than half as far
-     - a far capture register gave its leaf 156 ps of slew at tt (run 10)
+     - on the tool's trees, clock sinks over 150 um from their leaf, and three
+       times the median, moved to a leaf less than half as far
+     - a far capture register gave its leaf 156 ps of slew at tt (run 10). The
+       designed leaves hold their sinks within 100 um, and run 15 moved none
    * - eco
      - setup repair to 0.10 ns by sizing alone, hold repair to 0.05 ns
      - a net that a buffer splits or a pin swap changes is timed without its
@@ -499,7 +531,7 @@ the following again.
      - the Stage margins table
      - ``make margins`` after a full run
    * - correlation and the 10 fF threshold
-     - 2.20% median (run 14)
+     - 2.21% median (run 15)
      - ``make correlation``
    * - routed growth and outline
      - 1.375, 3214.48 um by 1071.68 um

@@ -5,10 +5,11 @@ Komarom-PCC integration guide
 clocks, ``core_clk`` at 80 MHz and ``pclk`` at 50 MHz. It synthesizes to
 44,235 cells and is laid out on a fixed outline at 45% utilization.
 
-Every measured figure below comes from run 14, the last signed-off layout
-(SIGNOFF PASS, 28 checks passed). The figures stand in tables, each table
-naming the run it comes from, so that a later release run can replace them
-table by table. Timing is at ss_100C_1v60, power and IR drop at
+Every measured figure below comes from run 15, the last signed-off layout
+(SIGNOFF PASS, 28 checks passed), which is built on the designed clock trees
+of the specification (section Clock trees). The figures stand in tables, each
+table naming the run it comes from, so that a later release run can replace
+them table by table. Timing is at ss_100C_1v60, power and IR drop at
 tt_025C_1v80, unless a table names another corner.
 
 Outline and keep-outs
@@ -20,7 +21,7 @@ the outline, and you set any spacing to neighbouring blocks at chip level.
 Coordinates are in um from the lower left corner.
 
 =============================  ================================================
-Item                           Value (run 14)
+Item                           Value (run 15)
 =============================  ================================================
 Die and core                   3214.48 um by 1071.68 um, 3.445 mm2
 Rows                           unithd site, 0.46 um by 2.72 um
@@ -31,12 +32,14 @@ South channel                  below each pair of tap banks (y under 34.72 um,
                                x 239.78 to 1279.34 and 2034.70 to 3074.26),
                                routing only, with rows only under each bank's
                                dout0 pins
-Strip above the delay line     no rows (y over 1056.50 um)
+Strip above the delay line     no rows over y 1058.08 um, and the last row
+                               (1055.36 to 1058.08 um) only beside the
+                               delay-line macros' keep-outs
 Layout past the die            the bottom row's met1 rail and the met4 straps
                                with their vias reach 0.24 um below the die,
                                the n-well 0.19 um past the west and east
                                edges; keep that margin clear of other shapes
-Utilization                    44.97% (cells over the core outside the macros
+Utilization                    45.99% (cells over the core outside the macros
                                and their keep-outs)
 =============================  ================================================
 
@@ -80,7 +83,7 @@ The order along each edge is given below, by the pin's centre. On the north and
 south edges the placer interleaved the buses, so route them bit by bit from
 this table or from the block's abstract.
 
-.. list-table:: Pin order (run 14)
+.. list-table:: Pin order (run 15)
    :header-rows: 1
    :widths: 10 20 70
 
@@ -151,23 +154,23 @@ sign-off analysis does. The met1 rails also end on both edges as pins, but the
 block is not fed through them.
 
 The currents and drops below are from the sign-off run's static analysis at
-113.4 mW, with ideal supplies at the feed points.
+120.3 mW, with ideal supplies at the feed points.
 
 =====  ====================  ===========  =========================  ====================  ==========================
-Net    met5 straps (y, um)   Feed points  Current (run 14)           Per feed point        Worst static drop (run 14)
+Net    met5 straps (y, um)   Feed points  Current (run 15)           Per feed point        Worst static drop (run 15)
 =====  ====================  ===========  =========================  ====================  ==========================
-VPWR   22, at 6 + 50k        44           63.03 mA, 29.19 mA west    0.38 to 2.86 mA       10.9 mV (0.61%) at
-                                          and 33.84 mA east                                (1574.58, 258.40)
-VGND   21, at 31 + 50k       42           63.02 mA, 29.20 mA west    0.49 to 2.93 mA       11.4 mV (0.63%) at
-                                          and 33.82 mA east                                (1740.64, 364.48)
+VPWR   22, at 6 + 50k        44           66.84 mA, 31.12 mA west    0.40 to 2.98 mA       11.7 mV (0.65%) at
+                                          and 35.72 mA east                                (1526.74, 258.40)
+VGND   21, at 31 + 50k       42           66.84 mA, 31.13 mA west    0.52 to 3.06 mA       12.2 mV (0.68%) at
+                                          and 35.71 mA east                                (1754.90, 348.16)
 =====  ====================  ===========  =========================  ====================  ==========================
 
 The specification (section Floorplan) allows the block a static drop of at
-most 3% on each rail, measured from its feed points. The block uses 0.63%, or
-21% of that allowance. No chip-level IR-drop budget is stated in the project's
+most 3% on each rail, measured from its feed points. The block uses 0.68%, or
+23% of that allowance. No chip-level IR-drop budget is stated in the project's
 documents, so the share of the chip's budget that the block uses cannot be
 given. When the chip's budget is set, add the drop from the chip's supply to
-the feed points to the block's 11.4 mV.
+the feed points to the block's 12.2 mV.
 
 Power
 ~~~~~
@@ -185,7 +188,7 @@ tap-bank macro is assumed to take 6 mW and each delay-line macro 1 mW on top of
 its Liberty power (specification, Memories). Every row and total that holds
 them is marked as an estimate.
 
-.. list-table:: Power by unit, mW (run 14, tt_025C_1v80, workload activity)
+.. list-table:: Power by unit, mW (run 15, tt_025C_1v80, workload activity)
    :header-rows: 1
    :widths: 34 12 12 12 16 14
 
@@ -196,23 +199,23 @@ them is marked as an estimate.
      - Macros
      - Total
    * - filter
-     - 5.41
-     - 18.66
+     - 5.43
+     - 18.70
      -
      -
-     - 24.07
+     - 24.13
    * - LMS engines
-     - 6.81
-     - 5.75
+     - 6.83
+     - 5.68
      -
      -
-     - 12.56
+     - 12.51
    * - tap banks (estimate)
-     - 1.49
+     - 1.61
      - 1.10
      -
      - 36.31
-     - 38.91
+     - 39.03
    * - delay line (estimate)
      - 0.67
      - 0.20
@@ -221,31 +224,31 @@ them is marked as an estimate.
      - 13.77
    * - delay-lock loop
      - 0.61
-     - 1.19
+     - 1.10
      -
      -
-     - 1.80
+     - 1.71
    * - sequencer
      - 1.10
      - 0.42
      -
      -
-     - 1.52
+     - 1.51
    * - derotator
-     - 1.25
-     - 0.23
+     - 1.26
+     - 0.22
      -
      -
      - 1.48
    * - regressor windows
-     - 0.82
+     - 0.83
      - 0.54
      -
      -
      - 1.36
    * - tap access
      - 1.10
-     - 0.16
+     - 0.15
      -
      -
      - 1.25
@@ -276,21 +279,21 @@ them is marked as an estimate.
    * - ``core_clk`` tree
      -
      -
-     - 14.39
+     - 21.20
      -
-     - 14.39
+     - 21.20
    * - ``pclk`` tree
      -
      -
-     - 0.27
+     - 0.31
      -
-     - 0.27
+     - 0.31
    * - total (estimate)
-     - 20.88
-     - 28.52
-     - 14.66
+     - 21.05
+     - 28.37
+     - 21.51
      - 49.22
-     - 113.28
+     - 120.15
 
 A unit's registers include their clock pins. A logic cell counts toward the
 registers and macro pins that its output reaches, shared equally when it
@@ -298,10 +301,10 @@ reaches more than one unit. The tap banks and the delay line include the
 registers that capture the macros' read data and the logic at the macros' pins.
 The macros' power is their Liberty power (12.31 mW for the tap banks, 8.91 mW
 for the delay line) plus the assumed 24 mW and 4 mW. The clock trees include
-the clock gates and the SRAM clock buffers. The total is 0.17 mW (0.15%) under
-the sign-off figure of 113.44 mW for the same layout and activity. ``make power-split`` computes these tables.
+the clock gates and the SRAM clock buffers. The total is 0.17 mW (0.14%) under
+the sign-off figure of 120.32 mW for the same layout and activity. ``make power-split`` computes these tables.
 
-.. list-table:: Power by clock, mW (run 14, tt_025C_1v80, workload activity)
+.. list-table:: Power by clock, mW (run 15, tt_025C_1v80, workload activity)
    :header-rows: 1
    :widths: 20 14 14 14 20 18
 
@@ -312,20 +315,20 @@ the sign-off figure of 113.44 mW for the same layout and activity. ``make power-
      - Macros
      - Total
    * - ``core_clk``
-     - 14.39
-     - 20.65
-     - 28.52
+     - 21.20
+     - 20.82
+     - 28.37
      - 49.22 (estimate)
-     - 112.77 (estimate)
+     - 119.61 (estimate)
    * - ``pclk``
-     - 0.27
+     - 0.31
      - 0.23
      - 0.00
      -
-     - 0.50
+     - 0.54
 
 All eight macros are clocked by ``core_clk``. At 1.80 V the block draws
-63.0 mA, which is the current of the Supplies table.
+66.8 mA, which is the current of the Supplies table.
 
 Clocks
 ------
@@ -349,11 +352,17 @@ pclk      20 ns (50 MHz)    40 ns (25 MHz)     600 ps             50 ps
 The insertion delay runs from the clock pin to every register and macro clock
 pin, as the late arrival with the 5% derate. Spread is the largest minus the
 smallest. Skew is the worst setup skew between related clock pins as the timer
-reports it, less the uncertainty. The spread is large because the clock gates
-start subtrees that the tree builder does not balance against the ungated
-registers (specification, Clock trees). The shift mode gives the same figures.
+reports it, less the uncertainty. The trees are those of the specification
+(section Clock trees). A trunk carries ``core_clk`` from the pin to eight taps,
+each tap clocks one column through local trees, and the clock gates and the
+SRAM clocks are balanced with the registers as roots of their own. The
+balance is made on the placement estimate, and the routed tap nets and column
+nets come out heavier than estimated, so the routed spread is larger than the
+0.320 ns at ss that the clock tree stage leaves. The last ECO round balances
+the roots again on the routed parasitics. The shift mode gives the same
+figures.
 
-.. list-table:: Insertion delay and skew, ns (run 14, func mode)
+.. list-table:: Insertion delay and skew, ns (run 15, func mode)
    :header-rows: 1
    :widths: 14 18 10 10 10 10 12 10
 
@@ -368,55 +377,55 @@ registers (specification, Clock trees). The shift mode gives the same figures.
    * - core_clk
      - ss_100C_1v60
      - 6206
-     - 3.923
-     - 4.357
-     - 4.938
-     - 1.016
-     - 2.036
+     - 5.344
+     - 5.627
+     - 5.816
+     - 0.472
+     - 2.182
    * - core_clk
      - tt_025C_1v80
      - 6206
-     - 2.184
-     - 2.460
-     - 2.808
-     - 0.624
-     - 1.181
+     - 3.006
+     - 3.156
+     - 3.289
+     - 0.282
+     - 1.202
    * - core_clk
      - ff_n40C_1v95
      - 6206
-     - 1.420
-     - 1.607
-     - 1.825
-     - 0.406
-     - 0.780
+     - 1.936
+     - 2.051
+     - 2.127
+     - 0.191
+     - 0.789
    * - pclk
      - ss_100C_1v60
      - 210
-     - 1.630
-     - 1.741
-     - 1.840
-     - 0.210
-     - 1.005
+     - 1.562
+     - 1.682
+     - 1.857
+     - 0.295
+     - 1.251
    * - pclk
      - tt_025C_1v80
      - 210
-     - 0.919
-     - 0.971
-     - 1.016
-     - 0.097
-     - 0.546
+     - 0.852
+     - 0.931
+     - 1.038
+     - 0.186
+     - 0.696
    * - pclk
      - ff_n40C_1v95
      - 210
-     - 0.622
-     - 0.653
-     - 0.679
-     - 0.057
-     - 0.362
+     - 0.561
+     - 0.619
+     - 0.694
+     - 0.134
+     - 0.466
 
 No clock-tree pin is over the 1.5 ns transition limit at any corner (worst
-0.729 ns at ss, on ``clkbuf_leaf_198_core_clk_regs/A``), and the worst clock-pin
-slew at tt is 114.00 ps against 150 ps.
+0.629 ns at ss, on ``core_clk_tap_east/A`` at the end of an 804 um trunk wire),
+and the worst clock-pin slew at tt is 113.71 ps against 150 ps.
 
 Port budgets
 ------------
@@ -487,11 +496,11 @@ registers at the ports lie within the offset below of that mean.
 =========  ==============  ==============  ==============  ===========================
 Clock      Mean, ss (ns)   Mean, tt (ns)   Mean, ff (ns)   Port registers' offset (ns)
 =========  ==============  ==============  ==============  ===========================
-core_clk   4.149           2.343           1.530           0.181, 0.124, 0.086
-pclk       1.658           0.925           0.622           0.106, 0.049, 0.030
+core_clk   5.359           3.006           1.954           0.186, 0.100, 0.071
+pclk       1.602           0.886           0.589           0.167, 0.102, 0.072
 =========  ==============  ==============  ==============  ===========================
 
-These are the sign-off run's figures for run 14. The offsets, at ss, tt and ff,
+These are the sign-off run's figures for run 15. The offsets, at ss, tt and ff,
 are over 89 port registers on ``core_clk`` and 197 on ``pclk``.
 
 Resets
@@ -527,7 +536,7 @@ from ``scan_in[N]`` to ``scan_out[N]``. No chain crosses clocks, and none ends
 on the first stage of a synchronizer.
 
 =====  ================================  ========  ==============
-Chain  Ports                             Clock     Length (run 14)
+Chain  Ports                             Clock     Length (run 15)
 =====  ================================  ========  ==============
 0      ``scan_in[0]``, ``scan_out[0]``   core_clk  885
 1      ``scan_in[1]``, ``scan_out[1]``   core_clk  885
@@ -578,19 +587,19 @@ File                            Content
 
 The timing models carry no derate and no driving cell. Apply the chip's
 on-chip variation to the instance, and count the output pins' own capacitance
-(up to 65 fF on ``prdata``), which the models include as a pin load. Because
-the ``core_clk`` insertion delay is 1.4 to 4.9 ns, the inputs need long hold
-times against the clock pin (up to 3.53 ns at ss on ``ref_i``). Balance the
+(up to 63 fF on ``prdata``), which the models include as a pin load. Because
+the ``core_clk`` insertion delay is 1.9 to 5.8 ns, the inputs need long hold
+times against the clock pin (up to 4.57 ns at ss on ``ref_i``). Balance the
 chip's tree to the insertion delays in the Clocks section. The models give the
-latency without the derate and the port's driver (4.633 ns at ss on run 14,
-against 4.938 ns in the Clocks section). ``make check-views`` and ``make check-timing-model``
+latency without the derate and the port's driver (5.470 ns at ss on run 15,
+against 5.816 ns in the Clocks section). ``make check-views`` and ``make check-timing-model``
 compare the views with the database, the RTL's ports and flat timing.
 
 Estimates and checks not run
 ----------------------------
 
 ================================================  ================================================
-Item                                              State (run 14)
+Item                                              State (run 15)
 ================================================  ================================================
 SRAM timing                                       estimate, the typical views are used at every
                                                   corner for every path that touches a macro
@@ -607,6 +616,7 @@ Equivalence with the RTL                          only with ``scan_mode`` = ``sc
 Crossings in shift mode                           not searched
 Scan capture, with ``scan_en`` low in scan mode   not constrained and not timed, and no test
                                                   patterns or fault coverage
-Release sign-off                                  not run, the cell count stays open
+Release sign-off                                  not run, the cell count and the routed
+                                                  utilization stay open
 Chip-level IR-drop budget                         not stated
 ================================================  ================================================
