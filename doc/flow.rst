@@ -10,13 +10,10 @@ its inputs, its thread count or one of the run-time settings ``DRT_END_ITER``,
 ``ANTENNA_ROUNDS``, ``ECO_ROUNDS`` and ``FINAL_FROM`` changes.
 
 This page is the baseline for the next block on this flow. Figures measured
-on ``pcc`` come from run 15, the last signed-off layout, built at the thread
-counts of the Stages table and signed off at commit 0cf26ff with every stage
-up to date (run record 'Designed clock trees from a clean checkout'). Its
-stages up to global route were built from an empty build folder in a clean
-clone, and the later stages in a second clean clone whose earlier stages came
-out byte for byte equal. The figures stand in tables that a later release run
-will replace.
+on ``pcc`` come from release 1.0 (run 16), built in one clean clone from an
+empty build folder at the thread counts of the Stages table and signed off
+(run record 'Release 1.0 from an empty build folder'). Its layout is byte for
+byte that of run 15, so figures that name run 15 hold for it too.
 
 The clock tree stage builds the designed trees of the specification (section
 Clock trees). ``make CLOCK_TREE=stock`` selects the tool's tree builder
@@ -240,7 +237,7 @@ extracted parasitics. ``make margins`` fails unless every margin covers its
 loss.
 
 ==============  ============  =============================================
-Stage           Setup margin  Loss to the next stage (run 15)
+Stage           Setup margin  Loss to the next stage (run 16)
 ==============  ============  =============================================
 placement       0.30 ns       0.176 ns (+0.315 to +0.139)
 clock tree      1.00 ns       0.675 ns (+0.139 to -0.536)
@@ -264,7 +261,7 @@ net under 10 fF from placement and the rest from its global route. ``make
 correlation`` compares it with the routed extraction on the 500 worst paths.
 
 =====================  =============  ============================
-Correlation            Required       Run 15's databases
+Correlation            Required       Run 16's databases
 =====================  =============  ============================
 Median error           5% at most     2.21%
 Paths within 10%       95% at least   100%
@@ -531,7 +528,7 @@ the following again.
      - the Stage margins table
      - ``make margins`` after a full run
    * - correlation and the 10 fF threshold
-     - 2.21% median (run 15)
+     - 2.21% median (run 16)
      - ``make correlation``
    * - routed growth and outline
      - 1.375, 3214.48 um by 1071.68 um

@@ -5,11 +5,11 @@ Komarom-PCC integration guide
 clocks, ``core_clk`` at 80 MHz and ``pclk`` at 50 MHz. It synthesizes to
 44,235 cells and is laid out on a fixed outline at 45% utilization.
 
-Every measured figure below comes from run 15, the last signed-off layout
-(SIGNOFF PASS, 28 checks passed), which is built on the designed clock trees
-of the specification (section Clock trees). The figures stand in tables, each
-table naming the run it comes from, so that a later release run can replace
-them table by table. Timing is at ss_100C_1v60, power and IR drop at
+Every measured figure below comes from release 1.0 (run 16), which is
+signed off (SIGNOFF PASS, 28 checks passed). Its layout was built from an
+empty build folder and is byte for byte that of run 15, on the designed clock
+trees of the specification (section Clock trees). Each table names the run
+it comes from. Timing is at ss_100C_1v60, power and IR drop at
 tt_025C_1v80, unless a table names another corner.
 
 Outline and keep-outs
@@ -21,7 +21,7 @@ the outline, and you set any spacing to neighbouring blocks at chip level.
 Coordinates are in um from the lower left corner.
 
 =============================  ================================================
-Item                           Value (run 15)
+Item                           Value (run 16)
 =============================  ================================================
 Die and core                   3214.48 um by 1071.68 um, 3.445 mm2
 Rows                           unithd site, 0.46 um by 2.72 um
@@ -83,7 +83,7 @@ The order along each edge is given below, by the pin's centre. On the north and
 south edges the placer interleaved the buses, so route them bit by bit from
 this table or from the block's abstract.
 
-.. list-table:: Pin order (run 15)
+.. list-table:: Pin order (run 16)
    :header-rows: 1
    :widths: 10 20 70
 
@@ -157,7 +157,7 @@ The currents and drops below are from the sign-off run's static analysis at
 120.3 mW, with ideal supplies at the feed points.
 
 =====  ====================  ===========  =========================  ====================  ==========================
-Net    met5 straps (y, um)   Feed points  Current (run 15)           Per feed point        Worst static drop (run 15)
+Net    met5 straps (y, um)   Feed points  Current (run 16)           Per feed point        Worst static drop (run 16)
 =====  ====================  ===========  =========================  ====================  ==========================
 VPWR   22, at 6 + 50k        44           66.84 mA, 31.12 mA west    0.40 to 2.98 mA       11.7 mV (0.65%) at
                                           and 35.72 mA east                                (1526.74, 258.40)
@@ -188,7 +188,7 @@ tap-bank macro is assumed to take 6 mW and each delay-line macro 1 mW on top of
 its Liberty power (specification, Memories). Every row and total that holds
 them is marked as an estimate.
 
-.. list-table:: Power by unit, mW (run 15, tt_025C_1v80, workload activity)
+.. list-table:: Power by unit, mW (run 16, tt_025C_1v80, workload activity)
    :header-rows: 1
    :widths: 34 12 12 12 16 14
 
@@ -304,7 +304,7 @@ for the delay line) plus the assumed 24 mW and 4 mW. The clock trees include
 the clock gates and the SRAM clock buffers. The total is 0.17 mW (0.14%) under
 the sign-off figure of 120.32 mW for the same layout and activity. ``make power-split`` computes these tables.
 
-.. list-table:: Power by clock, mW (run 15, tt_025C_1v80, workload activity)
+.. list-table:: Power by clock, mW (run 16, tt_025C_1v80, workload activity)
    :header-rows: 1
    :widths: 20 14 14 14 20 18
 
@@ -352,7 +352,12 @@ pclk      20 ns (50 MHz)    40 ns (25 MHz)     600 ps             50 ps
 The insertion delay runs from the clock pin to every register and macro clock
 pin, as the late arrival with the 5% derate. Spread is the largest minus the
 smallest. Skew is the worst setup skew between related clock pins as the timer
-reports it, less the uncertainty. The trees are those of the specification
+reports it, less the uncertainty. On the designed trees that pair is a
+register and the clock pin of a clock gate that its logic enables (at ss
+``capture_valid`` at 5.703 ns against ``u_lms_even.u_hold_gate.u_gate`` at
+3.345 ns). A gate sits one root above its registers, so the figure is not a
+spread of the registers, and the gate's enable path is timed with it. The
+sign-off command's clocks check gives a skew of 0.45 ns. The trees are those of the specification
 (section Clock trees). A trunk carries ``core_clk`` from the pin to eight taps,
 each tap clocks one column through local trees, and the clock gates and the
 SRAM clocks are balanced with the registers as roots of their own. The
@@ -362,7 +367,7 @@ nets come out heavier than estimated, so the routed spread is larger than the
 the roots again on the routed parasitics. The shift mode gives the same
 figures.
 
-.. list-table:: Insertion delay and skew, ns (run 15, func mode)
+.. list-table:: Insertion delay and skew, ns (run 16, func mode)
    :header-rows: 1
    :widths: 14 18 10 10 10 10 12 10
 
@@ -500,7 +505,7 @@ core_clk   5.359           3.006           1.954           0.186, 0.100, 0.071
 pclk       1.602           0.886           0.589           0.167, 0.102, 0.072
 =========  ==============  ==============  ==============  ===========================
 
-These are the sign-off run's figures for run 15. The offsets, at ss, tt and ff,
+These are the sign-off run's figures for run 16. The offsets, at ss, tt and ff,
 are over 89 port registers on ``core_clk`` and 197 on ``pclk``.
 
 Resets
@@ -536,7 +541,7 @@ from ``scan_in[N]`` to ``scan_out[N]``. No chain crosses clocks, and none ends
 on the first stage of a synchronizer.
 
 =====  ================================  ========  ==============
-Chain  Ports                             Clock     Length (run 15)
+Chain  Ports                             Clock     Length (run 16)
 =====  ================================  ========  ==============
 0      ``scan_in[0]``, ``scan_out[0]``   core_clk  885
 1      ``scan_in[1]``, ``scan_out[1]``   core_clk  885
@@ -591,7 +596,7 @@ on-chip variation to the instance, and count the output pins' own capacitance
 the ``core_clk`` insertion delay is 1.9 to 5.8 ns, the inputs need long hold
 times against the clock pin (up to 4.57 ns at ss on ``ref_i``). Balance the
 chip's tree to the insertion delays in the Clocks section. The models give the
-latency without the derate and the port's driver (5.470 ns at ss on run 15,
+latency without the derate and the port's driver (5.470 ns at ss on run 16,
 against 5.816 ns in the Clocks section). ``make check-views`` and ``make check-timing-model``
 compare the views with the database, the RTL's ports and flat timing.
 
@@ -599,7 +604,7 @@ Estimates and checks not run
 ----------------------------
 
 ================================================  ================================================
-Item                                              State (run 15)
+Item                                              State (run 16)
 ================================================  ================================================
 SRAM timing                                       estimate, the typical views are used at every
                                                   corner for every path that touches a macro
@@ -616,7 +621,8 @@ Equivalence with the RTL                          only with ``scan_mode`` = ``sc
 Crossings in shift mode                           not searched
 Scan capture, with ``scan_en`` low in scan mode   not constrained and not timed, and no test
                                                   patterns or fault coverage
-Release sign-off                                  not run, the cell count and the routed
-                                                  utilization stay open
+Release sign-off                                  SIGNOFF PASS, 29 checks passed; it does
+                                                  not judge the cell count or the routed
+                                                  utilization, which stay open
 Chip-level IR-drop budget                         not stated
 ================================================  ================================================

@@ -252,7 +252,23 @@ The project's own checks
   800 clkbuf_16 leaves and 118 pads among them, and the stages after add what
   they added on the stock trees. This is listed as open.
 
-``make views`` and its checks were not run on this run.
+``make views`` and its checks were run later on this run's final database,
+at commit 94678ce with every stage up to date, and all passed:
+
+- ``make check-views``: the LEF's pins, edges, layers and size and the
+  netlists' ports passed; ``make check-views-damaged`` rejected the moved pin
+  and the dropped port.
+- ``make check-timing-model``: 212 setup, 210 hold and 134 clock-to-output
+  figures and 4 clock latencies at each corner within 2% or 10 ps of flat
+  timing (worst 7% of the limit, ``prdata[0]`` at ff);
+  ``make check-timing-model-damaged`` rejected the slowed ``out_valid``.
+- ``make power-split``: 120.15 mW, within 1% of the sign-off figure of
+  120.32 mW.
+
+The manifest then listed the nine Liberty and SDC views without a stage or
+commit, with only a note. Since commit 13432cc the timing views record both
+and the manifest stops on a view without them; on this run it failed before
+``make timing-views`` was run again and passed after it (26 files).
 
 Balancing on global routes, in trial
 ------------------------------------
@@ -336,9 +352,6 @@ What was not done
 
 - The layout was not carried from an empty build folder to sign-off in one
   clone (see Two clones).
-- ``make views``, ``check-views``, ``check-timing-model`` and ``make
-  power-split`` were not run on this run; the integration guide and the flow
-  baseline keep run 14's figures.
 - The balanced variant was not taken through its ECO and sign-off.
 - The routed utilization is 45.99%, over the 45% of the requirements.
 - ``flow/eco_last.tcl`` parses the capacitance violators with a loop of the

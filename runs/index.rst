@@ -26,7 +26,9 @@ round; its last round was rerun once at a later commit. Run 15 is the flow with
 the designed clock trees, its stages to global route built from an empty build
 folder and the rest in a second clean clone, and its last ECO round rerun twice
 at later commits, the second time with the clock roots balanced on routed
-parasitics.
+parasitics. Run 16 is release 1.0: the whole flow in one clean clone from an
+empty build folder, byte for byte run 15's layout, signed off with the
+release run too.
 
 ===========================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 Run                          Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cells    Cell area
@@ -46,6 +48,7 @@ Run                          Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (
 13-port-reference            3ebf16e  GDS, sign-off   +0.103    0.0       +0.040     0         0      44,235   0.622 mm2
 14-clean-rebuild             e636116  GDS, sign-off   +0.104    0.0       +0.042     0         0      44,235   0.622 mm2
 15-designed-clock-trees      0cf26ff  GDS, sign-off   +0.040    0.0       +0.046     0         0      44,235   0.636 mm2
+16-release-1.0               376703d  GDS, sign-off   +0.040    0.0       +0.046     0         0      44,235   0.636 mm2
 ===========================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 
 Cells are counted after synthesis; cell area is the placed standard-cell area

@@ -11,38 +11,43 @@ clock.
 
 ![Layout by unit](runs/images/units.png)
 
-The picture shows the layout of run 15 with the standard cells coloured by
+The picture shows the layout of release 1.0 (run 16, byte for byte run 15's
+layout) with the standard cells coloured by
 the unit that they serve (by name, or else by the registers that they feed)
 and the clock-tree and repair cells in grey: the delay-line macros along the
 north edge, the tap banks along the south edge, and the logic in the band
 between the rows and in the centre of the south row. `runs/images/routed.png`
-shows run 15's routed layout.
+shows the routed layout.
 
 Status
 ------
 
-The sign-off command gives SIGNOFF PASS, 28 checks passed, on run 15's
-layout, and the project's own checks pass on it, so the layout is signed off.
-Run 15 is the flow on the designed clock trees (specification, Clock trees),
-which the clock tree stage builds by default: a balanced trunk to eight taps,
-local trees by halving, and the clock gates and SRAM clocks as balanced
-roots. Its stages up to global route were built from an empty build folder in
-a clean clone and came out byte for byte equal in a second clean clone, which
-carried the layout on through the ECO stages; `make final` and `make signoff
-THREADS=12 SIGNOFF_FLAGS=--record` ran at commit 0cf26ff with every stage up
-to date (run record 'Designed clock trees from a clean checkout'). Every stage
-runs at the thread count fixed in `flow/settings.tcl`, so `make signoff` on a
-clean checkout of that commit, or of a later one with the same stage inputs,
-rebuilds this layout with nothing else on the command line. Two things are
-over the requirements and stay open in `signoff/pending`: the cell count and
-the routed utilization (45.99%). RTL freeze is declared at commit 57c676a:
-after it, an RTL change needs a reason from a report, a review or a failing
-test. The flow synthesizes the frozen RTL to 44,235 cells and places it on
-the fixed outline of 3214.48 um by 1071.68 um (3.445 mm2, specification,
-Floorplan). Timing is at ss_100C_1v60 with 5% OCV and the clock
-uncertainties; the sign-off figures are in `runs/signoff.csv`.
+Release 1.0 is commit 376703d. On a clean checkout of it, with an empty build
+folder, this one command rebuilds the release's layout, signs it off and
+writes the hand-off views:
 
-| Target | Specification | Measured (run 15 unless named) | State |
+    make signoff views
+
+Every stage runs at the thread count fixed in `flow/settings.tcl`, so nothing
+else is needed on the command line. The release run (run 16, run record
+'Release 1.0 from an empty build folder') did exactly that in one clone, from
+synthesis to sign-off and the views, and came out byte for byte equal to run
+15's layout at every stage. The sign-off command gives SIGNOFF PASS, 28 checks
+passed, so the design is signed off. `signoff run signoff/pcc.toml --release`
+gives SIGNOFF PASS too, 29 checks passed. Two targets of the requirements are
+not met and stay listed in `signoff/pending`, because the sign-off command
+does not judge them: the cell count (44,235 against about 36,000) and the
+routed utilization (45.99% against 45%). The project's own checks pass
+(clocks, scan shift and reset simulation, correlation, stage margins, power
+split), and `make check-views check-timing-model` passes on the views. RTL
+freeze is declared at commit 57c676a: after it, an RTL change needs a reason
+from a report, a review or a failing test. The flow synthesizes the frozen RTL
+to 44,235 cells and places it on the fixed outline of 3214.48 um by
+1071.68 um (3.445 mm2, specification, Floorplan). Timing is at ss_100C_1v60
+with 5% OCV and the clock uncertainties; the sign-off figures are in
+`runs/signoff.csv`.
+
+| Target | Specification | Measured (release 1.0, run 16, unless named) | State |
 |---|---|---|---|
 | core_clk, placed, ideal clocks | WNS -0.63 ns or better | +0.315 ns | met |
 | core_clk after the clock tree | 12.5 ns, 1.0 ns margin | +0.139 ns, no endpoint fails | met, margin not reached |
@@ -69,6 +74,8 @@ uncertainties; the sign-off figures are in `runs/signoff.csv`.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | met |
 | Power, IR drop | - | 120.3 mW (21.5 mW in the clock trees), 12.2 mV (0.68%) from the straps' ends | met |
 | Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | met |
+| Release run (`--release`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | met |
+| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, manifest | 26 files, each in the manifest with stage, commit 376703d and checksum; LEF, netlist and timing-model checks pass | met |
 
 What is closed: the specification, interface and review table; T = 24 by the
 size rule, with the planned size corrected; the bit-exact model and the bench,
@@ -89,17 +96,19 @@ input.
 
 What is open: the cell count, 23% above the requirements' 36,000 at the
 lowest T the architecture accepts; the routed utilization, 45.99% against
-45%, since the designed trees add 11,700 um2 of cells (both in
-`signoff/pending`); and the skew aim. The designed trees spread `core_clk` by
-0.320 ns at the clock tree stage but by 0.472 ns routed, because they are
-balanced on the placement estimate and the tap nets and column nets come out
-heavier once routed. A variant that balances them again on global routes
+45% (both in `signoff/pending`); and the skew aim. The designed trees spread
+`core_clk` by 0.320 ns at the clock tree stage and by 0.472 ns routed. Most
+of that spread lies between the leaves of one root, and it is there before
+routing, because a leaf is trimmed by pads of 0.21 ns and a buffer size that
+changes its delay by a few picoseconds only; the finer trim step is the next
+change (run record 'Release 1.0 from an empty build folder'). The routed
+utilization is 1.50 points over the clock tree stage's, three quarters of a
+point of it antenna diodes. Leaf buffers of clkbuf_8 in place of clkbuf_16
+took 0.6 points off at the clock tree stage and at global route with the same
+timing and spread, in a trial that was not routed in detail; that alone would
+leave about 45.4%. A variant that balances the trees again on global routes
 (`make CLOCK_TREE=balanced`, in trial) reached 0.405 ns there and -0.730 ns
-routed, and was not taken through its ECO. The hand-off views are built
-(`make views`, with their checks), but not yet on run 15, and release 1.0 is
-not: its build, `make views` on the release commit and `signoff run
-signoff/pcc.toml --release`, has not been run. The integration guide and the
-flow baseline give run 14's figures.
+routed, and is not signed off.
 
 Weaknesses that are known and not yet removed: three mutants survive the
 bench, and a probe of random legal stimulus found no way to show any of them
