@@ -177,7 +177,10 @@ lightens the node above. So the trim cannot set a leaf finer than about
 0.21 ns, and each root keeps a spread of that size. The next step is a finer
 trim step, for example a leaf buffer size with a measured delay between the
 pads, and a trim of the leaves on the routed parasitics in the last ECO round
-as is done for the roots.
+as is done for the roots. The balanced variant, taken to sign-off beside
+this run (run record 'The balanced variant through sign-off'), ends at
+0.468 ns: balancing again on global routes with the same pads does not remove
+it either.
 
 What limits the routed utilization
 ----------------------------------

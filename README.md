@@ -108,7 +108,9 @@ took 0.6 points off at the clock tree stage and at global route with the same
 timing and spread, in a trial that was not routed in detail; that alone would
 leave about 45.4%. A variant that balances the trees again on global routes
 (`make CLOCK_TREE=balanced`, in trial) reached 0.405 ns there and -0.730 ns
-routed, and is not signed off.
+routed, and its ECO rounds came within 0.023 ns, but its routed spread is
+0.468 ns and its sign-off fails setup by 0.055 ns (run record 'The balanced
+variant through sign-off'), so it is not signed off.
 
 Weaknesses that are known and not yet removed: three mutants survive the
 bench, and a probe of random legal stimulus found no way to show any of them
