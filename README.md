@@ -12,12 +12,11 @@ clock.
 ![Layout by unit](runs/images/units.png)
 
 The picture shows the layout of release 1.0 (run 16, byte for byte run 15's
-layout) with the standard cells coloured by
-the unit that they serve (by name, or else by the registers that they feed)
-and the clock-tree and repair cells in grey: the delay-line macros along the
-north edge, the tap banks along the south edge, and the logic in the band
-between the rows and in the centre of the south row. `runs/images/routed.png`
-shows the routed layout.
+layout) with the standard cells coloured by the unit that they serve (by
+name, or else by the registers that they feed) and the clock-tree and repair
+cells in grey: the delay-line macros along the north edge, the tap banks along
+the south edge, and the logic in the band between the rows and in the centre
+of the south row. `runs/images/routed.png` shows the routed layout.
 
 Status
 ------
