@@ -74,10 +74,10 @@ chains: place
 # specification, Clock trees)
 CLOCK_TREE ?= designed
 ifeq ($(CLOCK_TREE),designed)
-CTS_INPUTS := flow/cts_designed.tcl flow/clock_trunk.tcl
+CTS_INPUTS := flow/cts_designed.tcl flow/clock_trunk.tcl flow/reset_tree.tcl flow/useful_skew.tcl
 CTS_COMMAND := $(OPENROAD) flow/cts_designed.tcl
 else ifeq ($(CLOCK_TREE),balanced)
-CTS_INPUTS := flow/cts_designed.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/balance_trees.tcl
+CTS_INPUTS := flow/cts_designed.tcl flow/clock_trunk.tcl flow/reset_tree.tcl flow/useful_skew.tcl flow/clock_balance.tcl flow/balance_trees.tcl
 CTS_COMMAND := bash -c '$(OPENROAD) flow/cts_designed.tcl && $(OPENROAD) flow/balance_trees.tcl'
 else ifeq ($(CLOCK_TREE),stock)
 CTS_INPUTS := flow/cts.tcl
@@ -104,11 +104,11 @@ fill: detail_route
 	  -- $(OPENROAD) flow/fill.tcl
 
 eco: fill
-	$(STAGE) eco $(DESIGN)/10_eco.odb $(STAMPS)/fill flow/eco.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_split.tcl flow/eco_clock.tcl $(COMMON) $(CONSTRAINTS) \
+	$(STAGE) eco $(DESIGN)/10_eco.odb $(STAMPS)/fill flow/eco.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_split.tcl flow/eco_clock.tcl flow/useful_skew.tcl $(COMMON) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/eco.tcl
 
 eco_last: eco
-	$(STAGE) eco_last $(DESIGN)/11_eco_last.odb $(STAMPS)/eco flow/eco_last.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_split.tcl flow/eco_clock.tcl \
+	$(STAGE) eco_last $(DESIGN)/11_eco_last.odb $(STAMPS)/eco flow/eco_last.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_split.tcl flow/eco_clock.tcl flow/useful_skew.tcl \
 	  flow/clock_trunk.tcl flow/clock_balance.tcl $(COMMON) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/eco_last.tcl
 

@@ -34,6 +34,9 @@ proc routed_ranges {units} {
       foreach pin [root_sink_pins $unit] {
         set inst [$block findInst [lindex [split $pin /] 0]]
         if {$inst ne "NULL" && [string match *diode* [[$inst getMaster] getName]]} continue
+        # A register clocked late on purpose (flow/useful_skew.tcl) is not balanced
+        if {$inst ne "NULL" && [[$inst findITerm [lindex [split $pin /] 1]] getNet] ne "NULL"
+            && [regexp {_late_\d+_\d+_net$} [[[$inst findITerm [lindex [split $pin /] 1]] getNet] getName]]} continue
         lappend pins $pin
       }
       dict set routed_pins $name $pins

@@ -3,6 +3,8 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/clock_trunk.tcl
+source [file dirname [info script]]/reset_tree.tcl
+source [file dirname [info script]]/useful_skew.tcl
 
 read_db $design_dir/5_chains.odb
 read_timing_views
@@ -185,7 +187,10 @@ foreach port {core_clk pclk} {
 }
 puts "cts: [llength $roots] local roots, [llength $leaves] leaves"
 
-# Legalize the clock buffers and the moved gates
+# Lay the reset tree out again by its sinks (flow/reset_tree.tcl)
+rebuild_reset_tree
+
+# Legalize the clock buffers, the reset tree and the moved gates
 global_connect
 detailed_placement
 
@@ -264,6 +269,12 @@ estimate_parasitics -placement
 
 # Repair setup on every failing path, then hold at every corner with margin
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -max_passes 500
+
+# Clock the capture registers that still miss later, where their launches allow
+# (flow/useful_skew.tcl)
+puts "cts: [delay_capture_registers $eco_setup_margin] capture registers clocked later"
+detailed_placement
+estimate_parasitics -placement
 
 repair_timing -hold -hold_margin $hold_margin
 

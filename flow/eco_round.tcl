@@ -7,6 +7,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/eco_split.tcl
 source [file dirname [info script]]/eco_clock.tcl
+source [file dirname [info script]]/useful_skew.tcl
 
 set input $::env(ECO_INPUT)
 set round $::env(ECO_ROUND)
@@ -53,6 +54,10 @@ foreach inst [$block getInsts] {
 # Bring the far sinks of clock-tree leaves to nearer leaves (flow/eco_clock.tcl); the
 # leaves that change are routed again with the rest of the round's changes
 puts "eco: [rehome_far_clock_sinks] clock sinks moved to nearer leaves"
+
+# Clock later the capture registers below the margin whose launches allow it
+# (flow/useful_skew.tcl); their clock nets are routed again with the round's changes
+puts "eco: [delay_capture_registers $eco_setup_margin] capture registers clocked later"
 
 # Repair slew, capacitance, hold and setup with the routed parasitics. Setup is repaired
 # by sizing alone on every failing endpoint. A net that a buffer splits has no parasitics
