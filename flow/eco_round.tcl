@@ -55,10 +55,6 @@ foreach inst [$block getInsts] {
 # leaves that change are routed again with the rest of the round's changes
 puts "eco: [rehome_far_clock_sinks] clock sinks moved to nearer leaves"
 
-# Clock later the capture registers below the margin whose launches allow it
-# (flow/useful_skew.tcl); their clock nets are routed again with the round's changes
-puts "eco: [delay_capture_registers $eco_setup_margin] capture registers clocked later"
-
 # Repair slew, capacitance, hold and setup with the routed parasitics. Setup is repaired
 # by sizing alone on every failing endpoint. A net that a buffer splits has no parasitics
 # left in this session, so a repair by buffering would be timed without its wire. A pin
@@ -66,6 +62,12 @@ puts "eco: [delay_capture_registers $eco_setup_margin] capture registers clocked
 # pins were swapped read +0.103 ns in the round and -0.044 ns once routed and extracted.
 remove_fillers
 global_route -start_incremental
+
+# Clock later the capture registers below the margin whose launches allow it
+# (flow/useful_skew.tcl), after incremental routing has started, so that the new
+# buffers' nets get routing guides
+puts "eco: [delay_capture_registers $eco_setup_margin] capture registers clocked later"
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 20 \
