@@ -431,8 +431,19 @@ each, and where no run recorded one, the table says so.
        after placement, left unrepaired, put 1,067 pins over the slew limit
        after routing
    * - cts
-     - setup repair to 1.0 ns, then hold repair to 0.05 ns at every corner
-     - the margin is the clock tree stage's (see Stage margins)
+     - the reset tree below the synchronizer's bypass mux built again as a
+       local tree of leaves of 16 sinks within 100 um, driven from the mux by
+       a repeated wire
+     - as buffered before placement, its wires ran round the tap banks along
+       the die's edge and the ECO split them in series, and shift mode missed
+       by 1.268 ns at the reset pin (run 18)
+   * - cts
+     - setup repair to 1.0 ns, then capture registers still below 0.1 ns
+       clocked up to four pads later where their launches allow, then hold
+       repair to 0.05 ns at every corner
+     - the margin is the clock tree stage's (see Stage margins). A path
+       between columns 3 and 4 lost 0.45 ns to the derates on separate
+       branches, which sizing could not close (run 18)
    * - global_route
      - layer adjustment 0.20, 0.15, 0.10 and 0.05 on met1 to met4
      - with 0.45, 0.35, 0.1 and 0.1, met1 and met2 overflowed by 25,600 edges
@@ -478,6 +489,10 @@ each, and where no run recorded one, the table says so.
        times the median, moved to a leaf less than half as far
      - a far capture register gave its leaf 156 ps of slew at tt (run 10). The
        designed leaves hold their sinks within 100 um, and run 15 moved none
+   * - eco
+     - capture registers below 0.10 ns clocked up to four pads later where
+       their launches allow, before each round's repairs
+     - the same paths as in the clock tree stage lose more to routing
    * - eco
      - setup repair to 0.10 ns by sizing alone, hold repair to 0.05 ns
      - a net that a buffer splits or a pin swap changes is timed without its

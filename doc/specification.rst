@@ -809,13 +809,54 @@ balance tolerance           0.06 ns                half of it within a root
 trim rounds                 2 in each step
 ==========================  =====================  ==============================
 
+Late capture clocks
+~~~~~~~~~~~~~~~~~~~
+
+A path between two columns pays the 5% derates on both columns' own branches,
+and between columns 3 and 4 the branches part at the trunk's root tap. On the
+repaired RTL that cost the even LMS engine's shift paths (``stage2_shift`` to
+``lms0_data``, about 11 ns of logic) 0.45 ns, and sizing could not win it
+back. Their capture registers launch only a mux into the tap banks' write
+data, with over 9 ns to spare, so their clock can come later instead
+(``flow/useful_skew.tcl``).
+
+After the clock tree stage's setup repair, and after each ECO round's clock
+sink moves, every register whose data pin is still below 0.1 ns gets a chain
+of pads ahead of its clock pin, one for each 0.21 ns by which it is below,
+and at most four in one step: clkbuf_4 pads with a clkbuf_8 last, beside the
+registers. Registers of one leaf that need the same delay share a chain. A
+register keeps its clock when its own launches would fall below 0.1 ns with
+the delay and 10% added, when it sits next to a port (its data or output net,
+or a buffer's far net, reaches a port), or when it is the register that a
+clock's port budgets refer to. Hold at the late registers' inputs loses the
+same delay, and the hold repair that follows in each stage takes it back. The
+balancing of the last ECO round leaves the late registers out of the roots'
+arrival ranges.
+
+Reset tree
+~~~~~~~~~~
+
+The clock tree stage also lays out the tree of ``core_reset_n``, the output
+of the ``core_rst_n`` synchronizer's scan bypass mux, which has about 880
+sinks over the whole strip (``flow/reset_tree.tcl``). The buffers that
+synthesis and placement put on it are removed, and the sinks get a local tree
+as a column's registers do: leaves of at most 16 sinks within 100 um, with a
+buf_8 leaf, one buf_16 above every four groups at the centre of its sinks, and
+a buf_16 beside the mux that drives a repeated wire to the top buffer. Every
+buffer is then moved out of the macro keep-outs. In shift mode the reset pin
+is timed through the bypass, with 10 ns from the pin against a port budget
+that refers to the mean clock arrival. Left as it was buffered before
+placement, one buffer beside tap bank DE drove loads 1.1 mm east along the
+die's south edge, and the ECO rounds then split those wires in series, so the
+tree missed by 1.268 ns (run 18).
+
 What limits the skew
 ~~~~~~~~~~~~~~~~~~~~
 
 The aim is 0.35 ns of ``core_clk`` skew at ss or less, taken as the spread
 of insertion delay (latest less earliest) over every register clock pin and
 SRAM clock pin, gated and ungated, in the clock report. What is left of the
-spread comes from three sources.
+spread comes from four sources.
 
 - The step of delay. Without delay cells, a pad is a clkbuf_4 of 0.21 ns at
   ss, and the only finer step is the leaf resize (0.02 ns). A leaf can
@@ -823,6 +864,8 @@ spread comes from three sources.
 - The leaf nets. A leaf of 16 registers over up to 100 um spreads its own
   arrivals by up to about 0.03 ns, and the leaves in the south channel and
   beside the delay-line macros see longer wires than those in the band.
+- The late capture clocks. A register clocked late on purpose adds its
+  delay to the spread, up to four pads in one step.
 - The corners and the wires. Balancing is done at ss with the placement
   estimate. The spread is smaller at tt and ff, since buffer delay scales with
   the corner and the pads with it, but routing changes the wire RC, so the
