@@ -104,7 +104,7 @@ fill: detail_route
 	  -- $(OPENROAD) flow/fill.tcl
 
 eco: fill
-	$(STAGE) eco $(DESIGN)/10_eco.odb $(STAMPS)/fill flow/eco.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_split.tcl flow/eco_clock.tcl flow/useful_skew.tcl $(COMMON) $(CONSTRAINTS) \
+	$(STAGE) eco $(DESIGN)/10_eco.odb $(STAMPS)/fill flow/eco.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_split.tcl flow/eco_clock.tcl flow/useful_skew.tcl flow/clock_trunk.tcl $(COMMON) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/eco.tcl
 
 eco_last: eco

@@ -8,6 +8,7 @@ source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/eco_split.tcl
 source [file dirname [info script]]/eco_clock.tcl
 source [file dirname [info script]]/useful_skew.tcl
+source [file dirname [info script]]/clock_trunk.tcl
 
 set input $::env(ECO_INPUT)
 set round $::env(ECO_ROUND)
@@ -67,6 +68,7 @@ global_route -start_incremental
 # (flow/useful_skew.tcl), after incremental routing has started, so that the new
 # buffers' nets get routing guides
 puts "eco: [delay_capture_registers $eco_setup_margin] capture registers clocked later"
+puts "eco: [share_reset_loads] reset tree buffers given a twin"
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal

@@ -350,6 +350,9 @@ proc split_setup_wires {} {
       if {[llength [get_property $pin clocks]]} break
       if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] < $split_setup_slew} continue
       set net [get_nets -quiet -of_objects $pin]
+      # The reset tree's wires run round the tap banks, and a split half way along one
+      # loaded its far half with more wire (run 19: -0.13 ns routed, -2.73 ns after)
+      if {[llength $net] && [reset_tree_net $net]} continue
       if {[llength $net] && ![dict exists $wires [get_full_name $net]]} {
         dict set wires [get_full_name $net] $pin
       }
@@ -360,4 +363,61 @@ proc split_setup_wires {} {
     incr inserted [split_toward $net_name $pin setup]
   }
   return $inserted
+}
+
+# A net of the reset tree below the synchronizer's mux (flow/reset_tree.tcl)
+proc reset_tree_net {net} {
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    if {[string match reset_tree_* [get_full_name [get_cells -of_objects $driver]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Give a reset tree buffer on a failing path that drives more than eight loads a twin
+# beside the farther half of them, fed from the same net
+proc share_reset_loads {} {
+  global eco_setup_margin
+  set ::block [ord::get_db_block]
+  set ::scale [$::block getDbUnitsPerMicron]
+  set twins 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^reset_tree_level\d+_\d+$} $name]} continue
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && ![string match ANTENNA_* [[$iterm getInst] getName]]} {
+        lappend loads [concat [iterm_location $iterm] [list $iterm]]
+      }
+    }
+    if {[llength $loads] <= 8} continue
+    set slack [get_property [get_pins $name/X] slack_max]
+    if {![string is double -strict $slack] || $slack >= $eco_setup_margin} continue
+    lassign [inst_location $inst] x0 y0
+    set halves [bisect $loads 1]
+    set distances [lmap half $halves {
+      expr {[tcl::mathop::+ {*}[lmap item $half {expr {abs([lindex $item 0] - $x0) + abs([lindex $item 1] - $y0)}}]] / [llength $half]}
+    }]
+    set far [lindex $halves [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 0}]] / [llength $far]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 1}]] / [llength $far]}]
+    lassign [outside_macros $x $y] x y
+    set index 1
+    while {[$::block findInst ${name}_twin_$index] ne "NULL"} {
+      incr index
+    }
+    set net [odb::dbNet_create $::block ${name}_twin_${index}_net]
+    clock_buffer_at ${name}_twin_$index [[$inst getMaster] getName] $x $y [[$inst findITerm A] getNet] $net
+    foreach item $far {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts [format "eco: reset tree buffer %s (%.3f ns) shares %d of its %d loads with a twin at (%.1f, %.1f) um" \
+      $name $slack [llength $far] [llength $loads] $x $y]
+    incr twins
+  }
+  return $twins
 }
