@@ -87,6 +87,13 @@ proc source {path args} {
     proc ::split_long_wires {} {
       return [expr {[split_slow_loads] + [split_overloaded_nets]}]
     }
+    # Twin every reset tree buffer on a failing path with more than two loads, twins
+    # too. In run 19 the rounds' twins left reset_tree_level2_3 driving 0.87 pF of wire
+    # round tap bank DE with 1.29 ns of slew, and the reset pin at -0.18 ns.
+    proc ::share_reset_loads {} [string map {
+      {[llength $loads] <= 8} {[llength $loads] <= 2}
+      {^reset_tree_level\d+_\d+$} {^reset_tree_level\d+_\d+(_twin_\d+)*$}
+    } [info body ::share_reset_loads]]
   }
   if {[file tail $path] eq "eco_clock.tcl"} {
     uplevel 1 [list source_file [file dirname $path]/clock_trunk.tcl]
