@@ -37,8 +37,9 @@ MACRO_FILL = "#ececec"
 OTHER_LIMIT = 0.005
 
 # Clock cells of the tool's tree builder, and of the designed trees (trunk, taps, columns,
-# gate feeds, SRAM clock drivers and their pads; specification, Clock trees)
-CLOCK_NAME = re.compile(r"^(clkbuf|clkload|clkinv|delaybuf)_|_pin_buffer$|\.u_sram_clk\d_buffer$"
+# gate feeds, SRAM clock drivers and their pads, late capture clocks), and the reset tree
+# (specification, Clock trees)
+CLOCK_NAME = re.compile(r"^(clkbuf|clkload|clkinv|delaybuf)_|_pin_buffer$|\.u_sram_clk\d_buffer$|^reset_tree_"
                         r"|^(core_clk|pclk)_(trunk|tap|column|gate)(_|$)|_clk[01]_(driver_|buffer_)?(driver|buffer|pad_\d+)$")
 REPAIR_NAME = re.compile(
     r"^(place|hold|wire|rebuffer|input|output|load_slew|max_cap|max_length|fanout|split|clone"

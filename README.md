@@ -9,14 +9,14 @@ delay line, a Doppler derotator and a delay-lock loop. It is one flat sky130hd
 block, `pcc`, with eight SRAM macros, an 80 MHz core clock and a 50 MHz APB
 clock.
 
-![Layout by unit](runs/images/units-run18.png)
+![Layout by unit](runs/images/units-run19.png)
 
-The picture shows run 18's layout of the RTL at this commit, with the standard
+The picture shows run 19's layout of the RTL at this commit, with the standard
 cells coloured by the unit that they serve (by name, or else by the registers
 that they feed) and the clock-tree and repair cells in grey: the delay-line
 macros along the north edge, the tap banks along the south edge, and the logic
 in the band between the rows and in the centre of the south row.
-`runs/images/routed-run18.png` shows the routed layout, and `units.png` and
+`runs/images/routed-run19.png` shows the routed layout, and `units.png` and
 `routed.png` show release 1.0's.
 
 Status
@@ -39,18 +39,23 @@ routed utilization and the cell count), and fails unless the command gives
 SIGNOFF PASS and every script passes; a miss on the pending list is reported
 as open and fails it too. CI checks that wiring (`check-signoff-target`).
 
-Run 18 (run record 'The repaired RTL laid out again') laid this RTL out with
-the release flow from an empty build folder in one clone and signed it off
-with `make signoff` at commit 63f8b67, whose stage inputs equal this commit's.
-The command gives SIGNOFF FAIL, 27 checks passed and `slack` failed: setup
--0.593 ns at ss in functional mode (the even LMS engine's shift into
-`lms0_data`, between two columns of the clock trees) and -1.268 ns in shift
-mode (the reset pin through the synchronizer's scan bypass, whose tree the ECO
-rounds lengthened). DRC, LVS, hold, IR drop, equivalence, gate simulation,
-bench, coverage and mutants pass. Of the scripts, check-gates and correlation
-pass, margins fails (placement lost 0.351 ns to the clock tree stage against
-its 0.30 ns margin), and the routed utilization (46.34%) and the cell count
-(44,647) stay open on the pending list.
+Run 19 (run record 'Late capture clocks and a rebuilt reset tree') laid this
+RTL out from an empty build folder in one clone, with the flow of this commit:
+the clock tree stage rebuilds the reset tree by its sinks and clocks late the
+capture registers that still miss, and the ECO rounds do the same for the
+routed misses. It was signed off twice, the second time (19b) after changes
+to the ECO stages alone. Functional setup closes, +0.108 ns at ss in 19b's
+sign-off, and every stage's loss is within its margin. The reset pin, timed
+through the synchronizer's scan bypass in shift mode, still misses: -0.146 ns
+of recovery at ss on 21 of 933 endpoints, and -0.018 ns at one antenna diode
+on its tree. So `slack` fails and the command gives SIGNOFF FAIL. In 19a,
+whose reset tree missed by 2.744 ns, the other 27 checks passed (DRC, LVS,
+hold, IR drop, equivalence, gate simulation, bench, coverage, mutants and the
+rest), and check-gates, correlation and margins passed. 19b's remaining
+checks were still running when this commit was made. The routed utilization
+(46.59%) and the cell count (44,647) stay open on the pending list. Run 18
+(run record 'The repaired RTL laid out again') had missed functional setup by
+0.593 ns and the reset pin by 1.268 ns.
 
 Release 1.0 (commit 376703d, tag release-1.0) remains the last signed-off
 layout, of the frozen RTL with the faults above: `make signoff views` on a
@@ -61,36 +66,36 @@ metal patch stands outside the flow: the ECO rounds are the flow's `eco` and
 `CLOCK_TREE=stock` and `CLOCK_TREE=balanced` are options of the flow, built
 neither by default nor in CI; the balanced variant ran at commit 376703d
 (run 17). Timing is at ss_100C_1v60 with 5% OCV and the clock uncertainties;
-the latest sign-off figures, run 18's, are in `runs/signoff.csv`.
+the latest complete sign-off figures, run 19a's, are in `runs/signoff.csv`.
 
-| Target | Specification | Run 18, this RTL | Release 1.0, run 16 | State |
+| Target | Specification | Run 19, this RTL | Release 1.0, run 16 | State |
 |---|---|---|---|---|
 | core_clk, placed, ideal clocks | WNS -0.63 ns or better | +0.005 ns | +0.315 ns | met |
-| core_clk after the clock tree | 12.5 ns, 1.0 ns margin | -0.346 ns, 33 endpoints fail | +0.139 ns | open |
-| core_clk, routed, sign-off extraction | 12.5 ns | -0.593 ns (func), -1.268 ns (shift) after four ECO rounds and the last round | +0.040 ns (func), +0.244 ns (shift) | open |
+| core_clk after the clock tree | 12.5 ns, 1.0 ns margin | -0.066 ns, 2 endpoints fail, repaired by the ECO | +0.139 ns | met |
+| core_clk, routed, sign-off extraction | 12.5 ns | +0.108 ns (func), -0.146 ns (shift, the reset pin) | +0.040 ns (func), +0.244 ns (shift) | open |
 | pclk, sign-off | 20 ns | met | met | met |
-| Hold, every corner, sign-off | no violation | +0.309 / +0.108 / +0.047 ns at ss / tt / ff | +0.361 / +0.119 / +0.046 ns | met |
+| Hold, every corner, sign-off | no violation | +0.306 / +0.122 / +0.050 ns at ss / tt / ff | +0.361 / +0.119 / +0.046 ns | met |
 | Cells after synthesis | about 36,000 | 44,647 | 44,235 | open: planned size corrected to about 44,500 |
-| Utilization (cells over core outside macros and keep-outs) | 45% routed | 46.34% | 45.99% | open |
+| Utilization (cells over core outside macros and keep-outs) | 45% routed | 46.59% | 45.99% | open |
 | Outline | fixed, 3214.48 x 1071.68 um, at most 3,445,000 um2 | 3214.48 x 1071.68 um | same | met |
-| core_clk skew | 0.35 ns at ss (aim) | routed spread 0.622 ns; sign-off skew 0.466 ns | 0.472 ns; 0.45 ns | open |
+| core_clk skew | 0.35 ns at ss (aim) | insertion 5.794 to 6.929 ns at ss with the late capture clocks | 0.472 ns; 0.45 ns | open |
 | Global-route overflow | none | 0 | 0 | met |
 | Detailed-route violations | none | 0 markers; routing and LVS pass | same | met |
 | DRC (the kit's deck) | clean | clean; density not checked | same | met |
 | Antenna violations | none | none | none | met |
 | Slew and load | within the limits | within at every corner | within | met |
-| Clock-pin slew at typical | at most 150 ps | 116.92 ps | 113.71 ps | met |
-| Correlation, global route against extraction | median within 5%, 95% within 10% | median 1.90%, 100% within 10% | 2.21%, 100% | met |
-| Stage margins | each stage's margin covers its loss | placement 0.351 ns over 0.30; clock tree 0.300 within 1.00; global route 0.078 within 0.40 | met | open |
+| Clock-pin slew at typical | at most 150 ps | within (sign-off clocks check, run 19a) | 113.71 ps | met |
+| Correlation, global route against extraction | median within 5%, 95% within 10% | pass (run 19a) | 2.21%, 100% | met |
+| Stage margins | each stage's margin covers its loss | placement 0.071 ns within 0.30; clock tree 0.482 within 1.00; global route 0.038 within 0.40 | met | met |
 | Sample interval | 16 cycles | 16.00 (`workload`) | 16.00 | met |
 | Taps per branch | 24 to 40 | 24 | 24 | met |
 | Latency, received to cancelled | at most 20 cycles | 9 | 9 | met |
 | Bench | every run passes | 16 of 16 items | 16 of 16 | met |
 | Coverage | 90% of lines and branches | 99.3% lines, 99.3% branches | 99.3%, 99.3% | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (CI at 49eafe8; sign-off at 63f8b67: 28 of 30) | 28 of 30, 19 of 20 | met |
-| Power, IR drop | - | 121.2 mW (22.2 mW in the clock trees), 12.3 mV (0.68%) | 120.3 mW, 12.2 mV | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, slack failed | SIGNOFF PASS, 28 checks | open |
-| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, manifest | not written for run 18 | 26 files, checks pass | open for this RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (CI); mutants check passes (run 19a) | 28 of 30, 19 of 20 | met |
+| Power, IR drop | - | 122.2 mW, IR check passes (run 19a) | 120.3 mW, 12.2 mV | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, slack failed in shift mode only (run 19b; run 19a: 27 checks passed) | SIGNOFF PASS, 28 checks | open |
+| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, manifest | not written for run 19 | 26 files, checks pass | open for this RTL |
 
 What is closed: the specification, interface and review table, now with the
 decided rule for delay-lock moves that meet a halt of adaptation; T = 24 by
@@ -101,18 +106,21 @@ overflow; routing without shorts, LVS and DRC clean; antennas; slew and load;
 the rtl comparison, equivalence and gate simulation; hold at every corner; IR
 drop and power; the flow from synthesis to GDS; `make signoff` with the
 project's own scripts; the correlation of the setup estimate after global
-routing; the project's own checks, each seen to fail on a damaged input.
+routing; functional setup of this RTL's layout and every stage margin (run
+19); the project's own checks, each seen to fail on a damaged input.
 
-What is open: setup of the repaired RTL's layout in both modes, and with it
-the stage margin from placement to the clock tree stage, full sign-off and the
-hand-off views of this RTL. Run 18's functional miss lies between columns 3
-and 4 of the designed trees, whose branches part at the trunk's tap, so 5%
-OCV on about 6 ns of insertion costs the path 0.45 ns; balancing every leaf
-again on the routed parasitics (a trial, not committed) left it at
--0.612 ns. The next changes are to keep the even LMS engine's shift logic
-within one column and to keep the ECO rounds' long-wire splits off the scan
-enable and reset trees (run record 'The repaired RTL laid out again'). Also
-open: the cell count, 24% above the requirements' 36,000 at the lowest T the
+What is open: setup of the repaired RTL's layout in shift mode, at the reset
+pin through the synchronizer's scan bypass, and with it full sign-off and the
+hand-off views of this RTL. The rebuilt reset tree groups its sinks by
+bisection like a clock column, but its upper buffers (`reset_tree_level2_3`
+and the level-4 buffers below it) drive wires that run round tap bank DE, and
+the ECO rounds' splits and repair buffers on those wires added delay where
+the routed tree had missed by only 0.13 ns in the flow's view. The next change
+is in the clock tree stage: lay the reset tree's upper levels along the
+middle band, as the clock trunk is, so that no upper wire reaches round a
+macro, and keep every buffer below `core_reset_n` out of the ECO's splits,
+not only those named for the tree (run record 'Late capture clocks and a
+rebuilt reset tree'). Also open: the cell count, 24% above the requirements' 36,000 at the lowest T the
 architecture accepts; the routed utilization (both in `signoff/pending`); and
 the skew aim (0.35 ns), which the designed trees meet at the clock tree stage
 but not after routing, because a leaf is trimmed by pads of 0.21 ns (run
@@ -126,9 +134,10 @@ covers presetn over configuration writes and core_rst_n around a refused
 access, but not a tap write cut off by presetn at the moment the core captures
 it, which the simulator cannot place deterministically; the repair for that
 case rests on the argument in the waiver's reason in `signoff/pcc.toml`. The
-ECO rounds do not converge as a short repair: run 18 reached them at
--0.724 ns and its first round fell to -2.501 ns before the second recovered
-to -0.587 ns. The designed trees cost 1 ns more insertion delay and about 7 mW
+ECO rounds do not converge as a short repair: run 19 reached them at
+-0.586 ns and its first round fell to -2.447 ns on the tap-bank read select
+before the second recovered to +0.082 ns. Late capture clocks widen the
+insertion spread by up to four pads, which counts against the skew aim. The designed trees cost 1 ns more insertion delay and about 7 mW
 more power than the stock trees. The GDS reaches 0.24 um below the die (the
 bottom row's rail and the met4 straps) and the n-well 0.19 um past the west
 and east edges, since the die equals the core (integration guide, Outline and
