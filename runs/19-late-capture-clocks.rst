@@ -110,12 +110,15 @@ The worst path, from the report (ns)::
     reset_tree_level4_14_twin_1/X  0.8535    9.9386   (412 fF)
     reset_tree_leaf_101/X          0.5083   10.4469
 
-In 19b the checks up to ``corners`` and ``bench``, ``exceptions``, ``sdc``
-and ``power`` had passed when this record was written; the rest of the
-command and the project's scripts were still running, so their 19b results
-are not recorded here. In 19a every check but ``slack`` passed (27 checks),
-with hold +0.050 ns at ff and 122.2 mW, and check-gates, correlation and
-margins passed.
+Every other check of the command passed in 19b (27 checks): DRC, LVS,
+routing, antennas, electrical, hold (+0.306, +0.122 and +0.050 ns at ss, tt
+and ff), IR drop, power (122.0 mW), equivalence, gate simulation, the rtl
+comparison, the bench, coverage and mutants (only mutant 19 survives, as
+argued in run 14's record). In 19a the same 27 checks passed, and
+check-gates, correlation and margins passed. The project's scripts were
+still running on 19b's databases when this record was written, so their 19b
+results are not recorded here; ``make signoff`` fails in any case, since the
+command did not give SIGNOFF PASS.
 
 What failed or went unchecked
 -----------------------------
