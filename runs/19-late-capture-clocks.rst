@@ -115,9 +115,10 @@ routing, antennas, electrical, hold (+0.306, +0.122 and +0.050 ns at ss, tt
 and ff), IR drop, power (122.0 mW), equivalence, gate simulation, the rtl
 comparison, the bench, coverage and mutants (only mutant 19 survives, as
 argued in run 14's record). In 19a the same 27 checks passed, and
-check-gates, correlation and margins passed. The project's scripts were
-still running on 19b's databases when this record was written, so their 19b
-results are not recorded here; ``make signoff`` fails in any case, since the
+check-gates, correlation and margins passed. On 19b's databases
+check-gates, correlation (median 1.48%, 100% of paths within 10%) and margins
+passed, and the routed utilization (46.59%) and the cell count (44,647) are
+open on the pending list. ``make signoff`` therefore failed, because the
 command did not give SIGNOFF PASS.
 
 What failed or went unchecked

@@ -50,9 +50,8 @@ through the synchronizer's scan bypass in shift mode, still misses: -0.146 ns
 of recovery at ss on 21 of 933 endpoints, and -0.018 ns at one antenna diode
 on its tree. So `slack` fails and the command gives SIGNOFF FAIL, with the
 other 27 checks passed (DRC, LVS, hold, IR drop, equivalence, gate
-simulation, bench, coverage, mutants and the rest). The project's scripts
-passed on 19a's databases (check-gates, correlation, margins), and were still
-running on 19b's when this commit was made. The routed utilization
+simulation, bench, coverage, mutants and the rest). Of the project's
+scripts check-gates, correlation and margins passed on 19b's databases. The routed utilization
 (46.59%) and the cell count (44,647) stay open on the pending list. Run 18
 (run record 'The repaired RTL laid out again') had missed functional setup by
 0.593 ns and the reset pin by 1.268 ns.
@@ -85,7 +84,7 @@ the latest complete sign-off figures, run 19a's, are in `runs/signoff.csv`.
 | Antenna violations | none | none | none | met |
 | Slew and load | within the limits | within at every corner | within | met |
 | Clock-pin slew at typical | at most 150 ps | within (sign-off clocks check, run 19a) | 113.71 ps | met |
-| Correlation, global route against extraction | median within 5%, 95% within 10% | pass (run 19a) | 2.21%, 100% | met |
+| Correlation, global route against extraction | median within 5%, 95% within 10% | median 1.48%, 100% within 10% | 2.21%, 100% | met |
 | Stage margins | each stage's margin covers its loss | placement 0.071 ns within 0.30; clock tree 0.482 within 1.00; global route 0.038 within 0.40 | met | met |
 | Sample interval | 16 cycles | 16.00 (`workload`) | 16.00 | met |
 | Taps per branch | 24 to 40 | 24 | 24 | met |
