@@ -274,9 +274,10 @@ adapting state that slot j+1 took at that strobe. A dropped move changes
 neither D nor the tap base, and I and dwell restart from zero as after any
 request.
 
-A kept move takes effect at strobe j+2, or earlier if the core becomes drained
-(``STATUS.DRAINED`` set) before that strobe, which needs a pause of the
-received stream. D and the tap base then take their new values and the
+A move whose slot j+1 has not begun when the core becomes drained
+(``STATUS.DRAINED`` set) is dropped. A kept move takes effect at strobe j+2, or
+earlier if the core becomes drained before that strobe, which needs a pause of
+the received stream. D and the tap base then take their new values and the
 wrapping tap starts to read as zero. D and the tap base therefore never change
 while DRAINED is set, and a tap written then keeps the logical index and the D
 that it was written with. Strobe j+2 reads and shifts the window as after the

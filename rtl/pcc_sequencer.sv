@@ -126,6 +126,7 @@ module pcc_sequencer
   logic [1:0]  pending_later;
   logic        move_now;
   logic        move_now_later;
+  logic        drain_point;
   logic        move_settle;
   logic        settled_valid;
   logic        settled_later;
@@ -186,10 +187,12 @@ module pcc_sequencer
   assign move_now_later = pending_later[parity_next];
   assign move_tap = move_now_later ? base : tap_sub(base, TAP_BITS'(1));
 
-  // Complete a kept move when the core drains before its strobe. Both streams
-  // must have paused, and the strobe then only steps the read pointer, because
-  // its reads were made in the slot before.
-  assign move_settle = move_now & ~rx_accept & ~cfg_adapt & (drain_count <= DRAIN_BITS'(1));
+  // The core drains in this cycle. A kept move due at the next strobe completes
+  // here; both streams must have paused, and the strobe then only steps the read
+  // pointer, because its reads were made in the slot before. A move whose slot
+  // j+1 has not begun is dropped here.
+  assign drain_point = ~rx_accept & ~cfg_adapt & (drain_count <= DRAIN_BITS'(1));
+  assign move_settle = move_now & drain_point;
 
   assign step_move = move_now | settled_valid;
   assign step_later = settled_valid ? settled_later : move_now_later;
@@ -350,6 +353,9 @@ module pcc_sequencer
         settled_valid <= 1'b1;
         settled_later <= move_now_later;
       end
+      if (drain_point) begin
+        pending_valid[slot_parity] <= 1'b0;
+      end
       if (move_request & request_ok & request_keep) begin
         pending_valid[move_parity] <= 1'b1;
         pending_later[move_parity] <= move_later;
@@ -397,9 +403,9 @@ module pcc_sequencer
     end
   end
 
-  // Hold DRAINED off until a kept move has completed, so that D and the tap base
-  // never change while it is set
-  assign drained = ~cfg_adapt & (drain_count == '0) & ~move_now;
+  // Hold DRAINED off until every pending move has completed or been dropped, so
+  // that D and the tap base never change while it is set
+  assign drained = ~cfg_adapt & (drain_count == '0) & ~move_now & ~pending_valid[slot_parity];
 
   // Step the port 1 reads
   assign read_next_active = rx_accept | (read_active & (read_word != LAST_WORD));
