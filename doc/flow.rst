@@ -432,11 +432,12 @@ each, and where no run recorded one, the table says so.
        after routing
    * - cts
      - the reset tree below the synchronizer's bypass mux built again as a
-       local tree of leaves of 16 sinks within 100 um, driven from the mux by
-       a repeated wire
-     - as buffered before placement, its wires ran round the tap banks along
-       the die's edge and the ECO split them in series, and shift mode missed
-       by 1.268 ns at the reset pin (run 18)
+       trunk along the middle band with a local tree of leaves of 16 sinks
+       within 100 um for each column
+     - as buffered before placement its wires ran round the tap banks (run
+       18: -1.268 ns at the reset pin in shift mode), and as one tree halved
+       over all sinks an upper buffer drove 1.7 mm round tap bank DE (run 19:
+       -0.146 ns)
    * - cts
      - setup repair to 1.0 ns, then capture registers still below 0.1 ns
        clocked up to four pads later where their launches allow, then hold
@@ -449,8 +450,10 @@ each, and where no run recorded one, the table says so.
      - with 0.45, 0.35, 0.1 and 0.1, met1 and met2 overflowed by 25,600 edges
        while met4 ran at 27%
    * - global_route
-     - 15 congestion iterations, routing goes on with overflow left
-     - bounds the stage and lets the detailed router show where overflow lands
+     - 30 congestion iterations, routing goes on with overflow left
+     - bounds the stage and lets the detailed router show where overflow
+       lands. With 15, the route after repair left one cell at the south edge
+       by tap bank CO a track over (run 20)
    * - global_route
      - slew, load and hold repaired, setup not, and the whole block routed
        again

@@ -838,18 +838,29 @@ Reset tree
 ~~~~~~~~~~
 
 The clock tree stage also lays out the tree of ``core_reset_n``, the output
-of the ``core_rst_n`` synchronizer's scan bypass mux, which has about 880
-sinks over the whole strip (``flow/reset_tree.tcl``). The buffers that
-synthesis and placement put on it are removed, and the sinks get a local tree
-as a column's registers do: leaves of at most 16 sinks within 100 um, with a
-buf_8 leaf, one buf_16 above every four groups at the centre of its sinks, and
-a buf_16 beside the mux that drives a repeated wire to the top buffer. Every
-buffer is then moved out of the macro keep-outs. In shift mode the reset pin
-is timed through the bypass, with 10 ns from the pin against a port budget
-that refers to the mean clock arrival. Left as it was buffered before
-placement, one buffer beside tap bank DE drove loads 1.1 mm east along the
-die's south edge, and the ECO rounds then split those wires in series, so the
-tree missed by 1.268 ns (run 18).
+of the ``core_rst_n`` synchronizer's scan bypass mux (``flow/reset_tree.tcl``).
+It has about 880 sinks, and more than 800 of them lie in the west part of the
+strip, in the clock trunk's first column. The buffers that synthesis and
+placement put on it are removed, and the buffer that brings the pin to the mux
+is sized to buf_8. Two buf_16 stand beside the mux. One drives a trunk along
+the middle band, which a buf_16 repeats at every second column, about 800 um
+apart. The sinks of each column get a local tree as a column's registers do:
+leaves of at most 16 sinks within 100 um with a buf_8 leaf, and one buf_16
+above every four groups at the centre of its sinks. The top buffer of a
+column's tree stands on the band below the trunk. In the mux's own column the
+other buf_16 beside the mux takes the top buffer's place, which saves a stage
+on the largest tree.
+Sinks that lie behind a macro, on its side away from the band, get a tree of
+their own, fed by a buf_16 on the band, so that no upper wire of the tree runs
+round a macro. Every buffer is then moved out of the macro keep-outs.
+
+In shift mode the reset pin is timed through the bypass, with 10 ns from the
+pin against a port budget that refers to the mean clock arrival. The ECO
+rounds leave the tree's nets whole on setup paths, and treat every buffer
+below the mux as part of the tree, repair buffers included. A tree built by
+halving all sinks at once put its upper buffers at the centres of mixed
+groups, and one of them drove 1.7 mm of wire round tap bank DE, so the reset
+pin missed by 0.146 ns after the ECO rounds (run 19).
 
 What limits the skew
 ~~~~~~~~~~~~~~~~~~~~

@@ -92,7 +92,7 @@ proc source {path args} {
     # round tap bank DE with 1.29 ns of slew, and the reset pin at -0.18 ns.
     proc ::share_reset_loads {} [string map {
       {[llength $loads] <= 8} {[llength $loads] <= 2}
-      {^reset_tree_level\d+_\d+$} {^reset_tree_level\d+_\d+(_twin_\d+)*$}
+      {^reset_tree_\w*level\d+_\d+$} {^reset_tree_\w*level\d+_\d+(_twin_\d+)*$}
     } [info body ::share_reset_loads]]
   }
   if {[file tail $path] eq "eco_clock.tcl"} {

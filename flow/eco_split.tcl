@@ -339,6 +339,7 @@ proc split_setup_wires {} {
   # Take every path's pins before asking for any pin's properties: a query that brings
   # the timing up to date frees the paths found (a probe crashed in Path::vertex after
   # nineteen wire splits)
+  set reset_nets [reset_tree_nets]
   set paths {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
     lappend paths [[$path_end path] pins]
@@ -350,9 +351,9 @@ proc split_setup_wires {} {
       if {[llength [get_property $pin clocks]]} break
       if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] < $split_setup_slew} continue
       set net [get_nets -quiet -of_objects $pin]
-      # The reset tree's wires run round the tap banks, and a split half way along one
-      # loaded its far half with more wire (run 19: -0.13 ns routed, -2.73 ns after)
-      if {[llength $net] && [reset_tree_net $net]} continue
+      # Leave the reset tree's wires whole. In run 19 splits half way along its wires
+      # round tap bank DE loaded their far halves with more wire (-0.13 ns routed, -2.73 ns after).
+      if {[llength $net] && [dict exists $reset_nets [get_full_name $net]]} continue
       if {[llength $net] && ![dict exists $wires [get_full_name $net]]} {
         dict set wires [get_full_name $net] $pin
       }
@@ -365,14 +366,26 @@ proc split_setup_wires {} {
   return $inserted
 }
 
-# A net of the reset tree below the synchronizer's mux (flow/reset_tree.tcl)
-proc reset_tree_net {net} {
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-    if {[string match reset_tree_* [get_full_name [get_cells -of_objects $driver]]]} {
-      return 1
+# Nets of the reset tree: every net below the synchronizer's mux through buffers,
+# repair buffers included (flow/reset_tree.tcl)
+proc reset_tree_nets {} {
+  set names [dict create]
+  set pending [list [[ord::get_db_block] findNet core_reset_n]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    dict set names [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[regexp {__(buf|clkbuf)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+        set output [[[$iterm getInst] findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
     }
   }
-  return 0
+  return $names
 }
 
 # Give a reset tree buffer on a failing path that drives more than eight loads a twin
@@ -384,7 +397,7 @@ proc share_reset_loads {} {
   set twins 0
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![regexp {^reset_tree_level\d+_\d+$} $name]} continue
+    if {![regexp {^reset_tree_\w*level\d+_\d+$} $name]} continue
     set output [[$inst findITerm X] getNet]
     set loads {}
     foreach iterm [$output getITerms] {

@@ -50,10 +50,11 @@ set_global_routing_layer_adjustment met2 0.15
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.05
 
-# Bound the overflow iterations (about a minute each here) and go on with any overflow
-# left, so that the detailed router shows where it lands
+# Bound the overflow iterations and go on with any overflow left, so that the detailed
+# router shows where it lands. Allow 30: the first route has needed 13, and after repair
+# 15 left one gcell at the south edge by tap bank CO a track over (run 20).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -congestion_iterations 15 -congestion_report_file $folder/congestion_before_repair.rpt -allow_congestion -verbose
+global_route -congestion_iterations 30 -congestion_report_file $folder/congestion_before_repair.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 
 # Read the constraints with the routed estimate in place: they set the port budgets
@@ -73,7 +74,7 @@ repair_timing -hold -hold_margin $hold_margin
 # Allow long moves: a wire buffer put in the south channel, far from the capture rows,
 # found no site within the default reach (DPL-0036)
 detailed_placement -max_displacement {2000 400}
-global_route -congestion_iterations 15 -congestion_report_file $folder/congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations 30 -congestion_report_file $folder/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 
 # Repair antennas on the global routes, so that the detailed router routes the diodes
