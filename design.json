@@ -65,7 +65,7 @@
       "+test=fullscale +seed=2",
       "+test=corereset,presetcut +seed=3",
       "+test=stall +seed=4",
-      "+test=tapwrite,drainmove +seed=5",
+      "+test=tapwrite,drainmove,drainjudge +seed=5",
       "+test=dll +seed=6",
       "+test=resetsweep +seed=7",
       "+test=random +seed=8",

@@ -679,9 +679,10 @@ package pcc_model_pkg;
       end
     endfunction
 
-    // A kept move takes effect when the core drains, if that comes ahead
-    // of its strobe, so D and the tap base never change while drained.
-    // A tap write or CLEAR that lands proves the core drained, hence force.
+    // When the core drains ahead of a move's strobe, a kept move takes
+    // effect and one whose slot j+1 has not begun is dropped, so D and the
+    // tap base never change while drained. A tap write or CLEAR that lands
+    // proves the core drained, hence force.
     function void settle(longint cycle, bit force_drained = 0);
       bit moved = 0;
       if (!force_drained && !drained_at(cycle)) return;
@@ -690,6 +691,10 @@ package pcc_model_pkg;
           shift_base(move_dir[n]);
           move_early[n] = 1;
           moved = 1;
+        end else if (move_strobe[n] >= 0 && !move_kept[n]) begin
+          move_strobe[n] = -1;
+          move_dir[n] = 0;
+          moves_dropped++;
         end
       if (moved) take_snapshot(cycle);
     endfunction

@@ -2212,6 +2212,114 @@ module pcc_tb;
         end
   endtask
 
+  // A move requested in the last adapting slot before both streams pause is
+  // not judged until slot j+1. Halt in the pause, load every tap while
+  // drained, then adapt again with the loop off: D and the taps must stay
+  // as written.
+  task automatic test_drainjudge();
+    int d0 = 100;
+    int rounds_kept = 0;
+    configure(d0, 31, 0, 0);
+    cfg_write_held(A_DLL_GAIN, 0);
+    cfg_write_held(A_DLL_THRESHOLD, 0);
+    cfg_write_held(A_DLL_DWELL, 0);
+    resume_streams();
+    for (int round = 0; round < 8; round++) begin
+      bit late = round % 2 == 0;
+      int adapting = 1 + round % 4;
+      int halt_wait = 8 * (round / 2);
+      int failures_then = failures;
+      int dir = 0;
+      int d_drained;
+      int seen;
+      int differ = 0;
+      int shifted = 0;
+      bit taken;
+      bit [31:0] status;
+      bit [31:0] value;
+      bit [31:0] written[2][TAPS];
+      string direction = late ? "later" : "earlier";
+
+      // load energy on one side with the canceller off
+      cfg_write_held(A_CTRL, 0);
+      wait_outputs(2);
+      wait_drained();
+      load_taps_energy(late);
+      load_taps(1, 40);
+
+      // fill the window with the loop held, then adapt a few slots
+      cfg_write_held(A_CTRL, C_EN | C_DLL);
+      wait_outputs(d0 + WINDOW + 4);
+      cfg_write_held(A_CTRL, C_EN | C_ADAPT | C_DLL);
+      wait_outputs(adapting);
+
+      // pause both streams right after adapting strobe j
+      while ((cycle + 1 - slot_origin) % 16 != 10) @(posedge core_clk);
+      streams_on = 0;
+      for (int n = 0; n < 2; n++)
+        if (model.first().move_strobe[n] == model.first().strobe + 1 && !model.first().move_kept[n])
+          dir = model.first().move_dir[n];
+      if (dir != (late ? 1 : -1))
+        fail($sformatf("judge round %0d: no %s move awaits slot j+1 at the pause", round, direction));
+
+      // halt in the pause, then load every tap while drained
+      core_cycles(halt_wait);
+      cfg_write(A_CTRL, C_EN | C_DLL);
+      core_cycles(60);
+      status_read(status);
+      if (!status[S_DRAINED])
+        fail($sformatf("judge round %0d: STATUS %08h 60 cycles after the halt, not drained", round, status));
+      delay_read(d_drained);
+      for (int k = 0; k < TAPS; k++)
+        for (int conj = 0; conj < 2; conj++) begin
+          written[conj][k] = rnd();
+          tap_write(conj, k, written[conj][k], taken);
+          if (!taken) fail($sformatf("judge round %0d: tap write %s refused while drained", round, hex3(tap_addr(conj, k))));
+        end
+
+      // adapt again with the loop off and resume both streams
+      cfg_write(A_CTRL, C_EN | C_ADAPT);
+      resume_streams();
+      wait_outputs(4);
+      cfg_write(A_CTRL, C_EN);
+      wait_drained();
+
+      // D and every tap must be as written
+      delay_read(seen);
+      if (seen != d_drained)
+        fail($sformatf("judge round %0d: DELAY %0d after the resume, %0d while drained", round, seen, d_drained));
+      for (int k = 0; k < TAPS; k++)
+        for (int conj = 0; conj < 2; conj++) begin
+          int neighbour = k + dir;
+          tap_read(conj, k, value);
+          if (value !== written[conj][k]) begin
+            differ++;
+            if (neighbour >= 0 && neighbour < TAPS && value === written[conj][neighbour]) shifted++;
+          end
+        end
+      if (differ > 0)
+        fail($sformatf("judge round %0d: %0d of %0d taps differ from their writes, %0d read the write of tap k%s1",
+                       round, differ, 2 * TAPS, shifted, dir > 0 ? "+" : "-"));
+      expect_sticky(S_GAP, 0, $sformatf("judge round %0d", round));
+      if (failures == failures_then) rounds_kept++;
+      note($sformatf("judge round %0d: adapting for %0d slots, %s move pending, halt from c(j) + %0d, DELAY %0d then %0d, %0d taps differ",
+                     round, adapting, direction, halt_wait + 4, d_drained, seen, differ));
+    end
+    note($sformatf("%0d of 8 rounds kept D and every tap as written", rounds_kept));
+  endtask
+
+  // Direct taps: the largest energy at logical taps 14 to 19, or 4 to 9
+  task automatic load_taps_energy(bit late);
+    bit taken;
+    int first = late ? 14 : 4;
+    for (int k = 0; k < TAPS; k++) begin
+      bit [31:0] value = {16'(rnd_range(-40, 40)), 16'(rnd_range(-40, 40))};
+      if (k >= first && k < first + 6) value = {16'(12000), -16'(7000)};
+      tap_write(0, k, value, taken);
+      if (!taken) fail($sformatf("tap write %0d refused while drained", k));
+    end
+  endtask
+
   // Back-to-back reads of the tap that wraps while the loop moves every
   // slot or two
   task automatic test_tapwrap();
@@ -2322,6 +2430,7 @@ module pcc_tb;
       "dllphase": test_dllphase();
       "presetcut": test_presetcut();
       "drainmove": test_drainmove();
+      "drainjudge": test_drainjudge();
       "tapwrap": test_tapwrap();
       default: fail({"unknown test ", test_name});
     endcase

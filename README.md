@@ -22,7 +22,7 @@ in the band between the rows and in the centre of the south row.
 Status
 ------
 
-The RTL at this commit is not signed off. It carries four repairs over the
+The RTL at this commit is not signed off. It carries five repairs over the
 frozen RTL of release 1.0, each with a bench test that fails on the frozen RTL
 and passes now:
 
@@ -30,6 +30,7 @@ and passes now:
 |---|---|
 | The delay line loads a slot's reads in cycle 7, so an earlier delay-lock move reads both samples whatever the phase between the streams | `dllphase` |
 | A delay-lock move that meets a halt of adaptation is dropped, or completes before DRAINED is set (specification, Delay-lock loop), so taps written while drained keep their index and delay | `drainmove` |
+| A delay-lock move whose slot j+1 has not begun when the core drains is dropped, and DRAINED stays clear while it is pending, so a halt in a pause of both streams leaves D and the taps written while drained as they were when adaptation resumes | `drainjudge` |
 | The crossings' source registers keep their values through the sending side's reset, so presetn no longer changes the core's configuration and a refused access stays an error when core_rst_n falls | `presetcut` |
 | A tap read takes its reads-as-zero flag with its tap base, so a read that meets a move returns the value before or after it | `tapwrap` |
 
