@@ -9,14 +9,14 @@ delay line, a Doppler derotator and a delay-lock loop. It is one flat sky130hd
 block, `pcc`, with eight SRAM macros, an 80 MHz core clock and a 50 MHz APB
 clock.
 
-![Layout by unit](runs/images/units-run19.png)
+![Layout by unit](runs/images/units-run20.png)
 
-The picture shows run 19's layout of the RTL at this commit, with the standard
+The picture shows run 20's layout of the RTL at this commit, with the standard
 cells coloured by the unit that they serve (by name, or else by the registers
 that they feed) and the clock-tree and repair cells in grey: the delay-line
 macros along the north edge, the tap banks along the south edge, and the logic
 in the band between the rows and in the centre of the south row.
-`runs/images/routed-run19.png` shows the routed layout, and `units.png` and
+`runs/images/routed-run20.png` shows the routed layout, and `units.png` and
 `routed.png` show release 1.0's.
 
 Status
@@ -40,22 +40,24 @@ routed utilization and the cell count), and fails unless the command gives
 SIGNOFF PASS and every script passes; a miss on the pending list is reported
 as open and fails it too. CI checks that wiring (`check-signoff-target`).
 
-Run 19 (run record 'Late capture clocks and a rebuilt reset tree') laid this
-RTL out from an empty build folder in one clone, with the flow of this commit:
-the clock tree stage rebuilds the reset tree by its sinks and clocks late the
-capture registers that still miss, and the ECO rounds do the same for the
-routed misses. It was signed off twice, the second time (19b) after changes
-to the ECO stages alone. Functional setup closes, +0.108 ns at ss in 19b's
-sign-off, and every stage's loss is within its margin. The reset pin, timed
-through the synchronizer's scan bypass in shift mode, still misses: -0.146 ns
-of recovery at ss on 21 of 933 endpoints, and -0.018 ns at one antenna diode
-on its tree. So `slack` fails and the command gives SIGNOFF FAIL, with the
-other 27 checks passed (DRC, LVS, hold, IR drop, equivalence, gate
-simulation, bench, coverage, mutants and the rest). Of the project's
-scripts check-gates, correlation and margins passed on 19b's databases. The routed utilization
-(46.59%) and the cell count (44,647) stay open on the pending list. Run 18
-(run record 'The repaired RTL laid out again') had missed functional setup by
-0.593 ns and the reset pin by 1.268 ns.
+Run 20 (run record 'A reset trunk on the middle band') laid this RTL out from
+an empty build folder in one clone, with the flow of commit 798d575, which
+this commit's flow equals. The clock tree stage lays the reset tree out as a
+trunk along the middle band with a local tree for each column, and clocks
+late the capture registers that still miss, and the ECO rounds do the same
+for the routed misses. The reset pin now closes in shift mode (+0.774 ns of
+recovery at ss, against -0.146 ns in run 19), and shift mode passes whole.
+The command gave SIGNOFF FAIL with 26 checks passed (DRC, LVS, hold, IR drop,
+equivalence, gate simulation, bench, coverage, mutants and the rest) and two
+failed. Functional setup misses by 0.054 ns at one endpoint in the filter,
+left by the last ECO round's root balancing. The port skew of core_clk at ss
+is 0.663 ns against 0.5 ns, because the ECO clocked `core_rdata[23]`, which
+the command counts as a port register, three pads late. Of the project's
+scripts check-gates and correlation passed, and margins failed (global route
+to detailed route lost 0.432 ns against its 0.40 ns margin). The routed
+utilization (46.08%) and the cell count (44,593) stay open on the pending
+list. Run 20's bench ran without the `drainjudge` test, which the commit
+after 798d575 adds; CI runs the bench with it.
 
 Release 1.0 (commit 376703d, tag release-1.0) remains the last signed-off
 layout, of the frozen RTL with the faults above: `make signoff views` on a
@@ -66,78 +68,82 @@ metal patch stands outside the flow: the ECO rounds are the flow's `eco` and
 `CLOCK_TREE=stock` and `CLOCK_TREE=balanced` are options of the flow, built
 neither by default nor in CI; the balanced variant ran at commit 376703d
 (run 17). Timing is at ss_100C_1v60 with 5% OCV and the clock uncertainties;
-the latest complete sign-off figures, run 19a's, are in `runs/signoff.csv`.
+the latest complete sign-off figures, run 20's, are in `runs/signoff.csv`.
 
-| Target | Specification | Run 19, this RTL | Release 1.0, run 16 | State |
+| Target | Specification | Run 20, this RTL | Release 1.0, run 16 | State |
 |---|---|---|---|---|
-| core_clk, placed, ideal clocks | WNS -0.63 ns or better | +0.005 ns | +0.315 ns | met |
-| core_clk after the clock tree | 12.5 ns, 1.0 ns margin | -0.066 ns, 2 endpoints fail, repaired by the ECO | +0.139 ns | met |
-| core_clk, routed, sign-off extraction | 12.5 ns | +0.108 ns (func), -0.146 ns (shift, the reset pin) | +0.040 ns (func), +0.244 ns (shift) | open |
+| core_clk, placed, ideal clocks | WNS -0.63 ns or better | +0.145 ns | +0.315 ns | met |
+| core_clk after the clock tree | 12.5 ns, 1.0 ns margin | +0.129 ns | +0.139 ns | met |
+| core_clk, routed, sign-off extraction | 12.5 ns | -0.054 ns (func, 1 endpoint), +0.376 ns (shift; reset recovery +0.774 ns) | +0.040 ns (func), +0.244 ns (shift) | open |
 | pclk, sign-off | 20 ns | met | met | met |
-| Hold, every corner, sign-off | no violation | +0.306 / +0.122 / +0.050 ns at ss / tt / ff | +0.361 / +0.119 / +0.046 ns | met |
-| Cells after synthesis | about 36,000 | 44,647 | 44,235 | open: planned size corrected to about 44,500 |
-| Utilization (cells over core outside macros and keep-outs) | 45% routed | 46.59% | 45.99% | open |
+| Hold, every corner, sign-off | no violation | +0.319 / +0.102 / +0.039 ns at ss / tt / ff | +0.361 / +0.119 / +0.046 ns | met |
+| Cells after synthesis | about 36,000 | 44,593 | 44,235 | open: planned size corrected to about 44,500 |
+| Utilization (cells over core outside macros and keep-outs) | 45% routed | 46.08% | 45.99% | open |
 | Outline | fixed, 3214.48 x 1071.68 um, at most 3,445,000 um2 | 3214.48 x 1071.68 um | same | met |
-| core_clk skew | 0.35 ns at ss (aim) | insertion 5.794 to 6.929 ns at ss with the late capture clocks | 0.472 ns; 0.45 ns | open |
+| core_clk skew | 0.35 ns at ss (aim) | insertion 5.630 to 6.295 ns at ss on routed parasitics before the last round (flow's view); port skew 0.663 ns against the command's 0.5 ns | 0.472 ns; 0.45 ns | open |
 | Global-route overflow | none | 0 | 0 | met |
 | Detailed-route violations | none | 0 markers; routing and LVS pass | same | met |
 | DRC (the kit's deck) | clean | clean; density not checked | same | met |
 | Antenna violations | none | none | none | met |
 | Slew and load | within the limits | within at every corner | within | met |
-| Clock-pin slew at typical | at most 150 ps | within (sign-off clocks check, run 19a) | 113.71 ps | met |
-| Correlation, global route against extraction | median within 5%, 95% within 10% | median 1.48%, 100% within 10% | 2.21%, 100% | met |
-| Stage margins | each stage's margin covers its loss | placement 0.071 ns within 0.30; clock tree 0.482 within 1.00; global route 0.038 within 0.40 | met | met |
+| Clock-pin slew at typical | at most 150 ps | 126.3 ps | 113.71 ps | met |
+| Correlation, global route against extraction | median within 5%, 95% within 10% | median 1.02%, 100% within 10% | 2.21%, 100% | met |
+| Stage margins | each stage's margin covers its loss | placement 0.016 ns within 0.30; clock tree 0.676 within 1.00; global route 0.432 over 0.40 | met | open |
 | Sample interval | 16 cycles | 16.00 (`workload`) | 16.00 | met |
 | Taps per branch | 24 to 40 | 24 | 24 | met |
 | Latency, received to cancelled | at most 20 cycles | 9 | 9 | met |
-| Bench | every run passes | 16 of 16 items | 16 of 16 | met |
+| Bench | every run passes | 16 of 16 items (run 20, without `drainjudge`) | 16 of 16 | met |
 | Coverage | 90% of lines and branches | 99.3% lines, 99.3% branches | 99.3%, 99.3% | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (CI); mutants check passes (run 19a) | 28 of 30, 19 of 20 | met |
-| Power, IR drop | - | 122.2 mW, IR check passes (run 19a) | 120.3 mW, 12.2 mV | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, slack failed in shift mode only (run 19b) | SIGNOFF PASS, 28 checks | open |
-| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, manifest | not written for run 19 | 26 files, checks pass | open for this RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 | met |
+| Power, IR drop | - | 121.9 mW, 12.3 mV | 120.3 mW, 12.2 mV | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed, slack (func setup) and clocks (port skew) failed | SIGNOFF PASS, 28 checks | open |
+| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, manifest | not written for run 20 | 26 files, checks pass | open for this RTL |
 
 What is closed: the specification, interface and review table, now with the
-decided rule for delay-lock moves that meet a halt of adaptation; T = 24 by
-the size rule, with the planned size corrected; the bit-exact model and the
-bench, which passes with coverage and mutants in CI; the RTL with its four
-repairs; the constraints for both modes; the outline; global routing without
-overflow; routing without shorts, LVS and DRC clean; antennas; slew and load;
-the rtl comparison, equivalence and gate simulation; hold at every corner; IR
-drop and power; the flow from synthesis to GDS; `make signoff` with the
+decided rule for delay-lock moves that meet a halt of adaptation or a drain;
+T = 24 by the size rule, with the planned size corrected; the bit-exact model
+and the bench, which passes with coverage and mutants in CI; the RTL with its
+five repairs; the constraints for both modes; the outline; global routing
+without overflow; routing without shorts, LVS and DRC clean; antennas; slew
+and load; the rtl comparison, equivalence and gate simulation; hold at every
+corner; IR drop and power; shift mode of this RTL's layout, the reset pin
+included (run 20); the flow from synthesis to GDS; `make signoff` with the
 project's own scripts; the correlation of the setup estimate after global
-routing; functional setup of this RTL's layout and every stage margin (run
-19); the project's own checks, each seen to fail on a damaged input.
+routing; the project's own checks, each seen to fail on a damaged input.
 
-What is open: setup of the repaired RTL's layout in shift mode, at the reset
-pin through the synchronizer's scan bypass, and with it full sign-off and the
-hand-off views of this RTL. The rebuilt reset tree groups its sinks by
-bisection like a clock column, but its upper buffers (`reset_tree_level2_3`
-and the level-4 buffers below it) drive wires that run round tap bank DE, and
-the ECO rounds' splits and repair buffers on those wires added delay where
-the routed tree had missed by only 0.13 ns in the flow's view. The next change
-is in the clock tree stage: lay the reset tree's upper levels along the
-middle band, as the clock trunk is, so that no upper wire reaches round a
-macro, and keep every buffer below `core_reset_n` out of the ECO's splits,
-not only those named for the tree (run record 'Late capture clocks and a
-rebuilt reset tree'). Also open: the cell count, 24% above the requirements' 36,000 at the lowest T the
-architecture accepts; the routed utilization (both in `signoff/pending`); and
-the skew aim (0.35 ns), which the designed trees meet at the clock tree stage
-but not after routing, because a leaf is trimmed by pads of 0.21 ns (run
-record 'Release 1.0 from an empty build folder').
+What is open: full sign-off of this RTL's layout and its hand-off views. Run
+20 misses functional setup by 0.054 ns at one endpoint
+(`u_filter.cross_q_de[15]`), which the last ECO round's root balancing left
+after routing; the port skew of core_clk at ss (0.663 ns against 0.5 ns),
+since the late capture clocks test a register for a port only by its own nets
+and buffers and so put three pads on `core_rdata[23]`, which the command
+counts as a port register; and the global route stage's margin (0.432 ns lost
+to detailed routing against 0.40 ns). The next changes are in the ECO stages:
+keep every register that the command counts as a port register on its clock,
+and keep the last round from giving back the setup margin that its root
+balancing costs (run record 'A reset trunk on the middle band'). Neither was
+tried. Also open: the cell count, 24% above the requirements' 36,000 at the
+lowest T the architecture accepts; the routed utilization (both in
+`signoff/pending`); and the skew aim (0.35 ns), which the designed trees meet
+at the clock tree stage but not after routing, because a leaf is trimmed by
+pads of 0.21 ns (run record 'Release 1.0 from an empty build folder') and the
+late capture clocks add up to four pads.
 
-Weaknesses that are known and not yet removed: one mutant survives the bench.
-A missing reset of the core's CONJ_TX copy only reaches samples that leave the
-window before any output uses them, because EN and CONJ_TX are copied together
+Weaknesses that are known and not yet removed: two mutants survived the
+bench in run 20's sign-off. Control mutant 111 takes the strobe's term out of
+the sequencer's drain point, so that a strobe which applies a due move in the
+very cycle in which the core drains also marks the move as settled early; no
+test places a strobe on that cycle. Mutant 19, a missing reset of the core's
+CONJ_TX copy, only reaches samples that leave the window before any output uses them, because EN and CONJ_TX are copied together
 (run 14's record, Mutants that no legal stimulus shows). The `presetcut` test
 covers presetn over configuration writes and core_rst_n around a refused
 access, but not a tap write cut off by presetn at the moment the core captures
 it, which the simulator cannot place deterministically; the repair for that
 case rests on the argument in the waiver's reason in `signoff/pcc.toml`. The
-ECO rounds do not converge as a short repair: run 19 reached them at
--0.586 ns and its first round fell to -2.447 ns on the tap-bank read select
-before the second recovered to +0.082 ns. Late capture clocks widen the
-insertion spread by up to four pads, which counts against the skew aim. The designed trees cost 1 ns more insertion delay and about 7 mW
+ECO rounds do not converge as a short repair: run 19's first round fell
+from -0.586 to -2.447 ns on the tap-bank read select before the second
+recovered, and in run 20 the last round fell from +0.104 to -0.054 ns. The
+designed trees cost 1 ns more insertion delay and about 7 mW
 more power than the stock trees. The GDS reaches 0.24 um below the die (the
 bottom row's rail and the met4 straps) and the n-well 0.19 um past the west
 and east edges, since the die equals the core (integration guide, Outline and
