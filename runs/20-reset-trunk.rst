@@ -112,6 +112,9 @@ endpoint after the last round's root balancing, the port skew of
 lost 0.432 ns against its 0.40 ns margin. The changes that these call for are
 not made or tried here: the late clocks must keep every register that the
 command counts as a port register, and the last round must not give back
-the margin that its root balancing costs. The hand-off views were not
-written. The pictures were drawn from this run's final database with the
-commit's ``flow/layout_image.py`` and ``flow/unit_image.py``.
+the margin that its root balancing costs. The pictures were drawn from this run's final database with the
+commit's ``flow/layout_image.py`` and ``flow/unit_image.py``. The hand-off
+views were then written from this layout in the same clone (``make views``,
+26 files), and ``make check-views`` and ``make check-timing-model`` passed,
+each with its damaged run failing as it must; they are views of a layout that
+is not signed off.

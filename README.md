@@ -97,7 +97,7 @@ the latest complete sign-off figures, run 20's, are in `runs/signoff.csv`.
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 | met |
 | Power, IR drop | - | 121.9 mW, 12.3 mV | 120.3 mW, 12.2 mV | met |
 | Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed, slack (func setup) and clocks (port skew) failed | SIGNOFF PASS, 28 checks | open |
-| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, manifest | not written for run 20 | 26 files, checks pass | open for this RTL |
+| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, manifest | 26 files from run 20's layout, which is not signed off; check-views and check-timing-model pass | 26 files, checks pass | open for this RTL |
 
 What is closed: the specification, interface and review table, now with the
 decided rule for delay-lock moves that meet a halt of adaptation or a drain;
@@ -111,7 +111,8 @@ included (run 20); the flow from synthesis to GDS; `make signoff` with the
 project's own scripts; the correlation of the setup estimate after global
 routing; the project's own checks, each seen to fail on a damaged input.
 
-What is open: full sign-off of this RTL's layout and its hand-off views. Run
+What is open: full sign-off of this RTL's layout, and so hand-off views of a
+signed-off layout (run 20's views are written and checked). Run
 20 misses functional setup by 0.054 ns at one endpoint
 (`u_filter.cross_q_de[15]`), which the last ECO round's root balancing left
 after routing; the port skew of core_clk at ss (0.663 ns against 0.5 ns),
