@@ -64,7 +64,7 @@
       "+test=tapread,tapwrap +seed=1",
       "+test=fullscale +seed=2",
       "+test=corereset,presetcut +seed=3",
-      "+test=stall +seed=4",
+      "+test=stall,drainedge +seed=4",
       "+test=tapwrite,drainmove,drainjudge +seed=5",
       "+test=dll +seed=6",
       "+test=resetsweep +seed=7",

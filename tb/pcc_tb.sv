@@ -2308,6 +2308,83 @@ module pcc_tb;
     note($sformatf("%0d of 8 rounds kept D and every tap as written", rounds_kept));
   endtask
 
+  // Clear ADAPT after the adapting strobe j+1 and hold strobe j+2 back by
+  // one slot, so that it lands on the cycle in which the core would drain
+  // (offset 0) or next to it. The move kept at j+1 must complete at its own
+  // strobe and step the read pointer once, or strobe j+3 sees a gap.
+  task automatic test_drainedge();
+    int d0 = 100;
+    int offsets[6] = '{0, 0, -1, -1, 1, 1};
+    int edge_rounds = 0;
+    configure(d0, 31, 0, 0);
+    cfg_write_held(A_DLL_GAIN, 0);
+    cfg_write_held(A_DLL_THRESHOLD, 0);
+    cfg_write_held(A_DLL_DWELL, 0);
+    resume_streams();
+    for (int round = 0; round < 6; round++) begin
+      bit late = round % 2 == 0;
+      int adapting = 2 + round % 3;
+      int offset = offsets[round];
+      int failures_then = failures;
+      int dir = 0;
+      int d_expect;
+      longint strobe_kept;
+      longint strobe_due;
+      longint write_done;
+      string direction = late ? "later" : "earlier";
+      string outcome;
+
+      // load energy on one side with the canceller off
+      cfg_write_held(A_CTRL, 0);
+      wait_outputs(2);
+      wait_drained();
+      load_taps_energy(late);
+      load_taps(1, 40);
+
+      // fill the window with the loop held, then adapt
+      cfg_write_held(A_CTRL, C_EN | C_DLL);
+      wait_outputs(d0 + WINDOW + 4);
+      cfg_write_held(A_CTRL, C_EN | C_ADAPT | C_DLL);
+      wait_outputs(adapting);
+
+      // find the move kept at strobe j+1
+      strobe_kept = model.first().last_rx_cycle;
+      for (int n = 0; n < 2; n++)
+        if (model.first().move_strobe[n] == model.first().strobe && model.first().move_kept[n])
+          dir = model.first().move_dir[n];
+      if (dir != (late ? 1 : -1))
+        fail($sformatf("edge round %0d: no %s move kept at strobe j+1", round, direction));
+      d_expect = model.first().delay + dir;
+
+      // skip one slot on both streams, shift strobe j+2 and clear ADAPT
+      ref_skip = 1;
+      rx_skip = 1;
+      slot_origin += offset;
+      cfg_write(A_CTRL, C_EN | C_DLL);
+      write_done = cycle;
+      if (write_done > strobe_kept + 28)
+        fail($sformatf("edge round %0d: ADAPT cleared %0d cycles after strobe j+1", round, write_done - strobe_kept));
+
+      // strobe j+2 must land 32 + offset cycles after strobe j+1
+      wait_outputs(1);
+      strobe_due = model.first().last_rx_cycle;
+      if (strobe_due - strobe_kept != 32 + offset)
+        fail($sformatf("edge round %0d: strobe j+2 %0d cycles after strobe j+1, expected %0d", round,
+                       strobe_due - strobe_kept, 32 + offset));
+
+      // run on with EN set
+      wait_outputs(12);
+      expect_delay(d_expect, $sformatf("edge round %0d", round));
+      expect_sticky(S_GAP, 0, $sformatf("edge round %0d", round));
+      status_clear(32'h1 << S_GAP);
+      if (failures == failures_then) edge_rounds++;
+      outcome = failures == failures_then ? "outputs match" : "outputs differ";
+      note($sformatf("edge round %0d: %0d adapting slots, %s move to D %0d, ADAPT clear at +%0d, strobe j+2 at +%0d, %s",
+                     round, adapting, direction, d_expect, write_done - strobe_kept, strobe_due - strobe_kept, outcome));
+    end
+    note($sformatf("%0d of 6 edge rounds completed the move at its own strobe", edge_rounds));
+  endtask
+
   // Direct taps: the largest energy at logical taps 14 to 19, or 4 to 9
   task automatic load_taps_energy(bit late);
     bit taken;
@@ -2431,6 +2508,7 @@ module pcc_tb;
       "presetcut": test_presetcut();
       "drainmove": test_drainmove();
       "drainjudge": test_drainjudge();
+      "drainedge": test_drainedge();
       "tapwrap": test_tapwrap();
       default: fail({"unknown test ", test_name});
     endcase
