@@ -87,7 +87,9 @@ antennas, IR drop, equivalence, gate simulation, the rtl comparison, the bench
 (16 of 16 items), coverage and mutants passed. Two mutants survived: mutant 19,
 as argued in run 14's record, and control mutant 111, which takes the strobe's
 term out of the sequencer's drain point and which no test of this bench
-reaches.
+reached. The ``drainedge`` test, added after this run, places strobe j+2 on
+the cycle in which the core drains and catches it: on the bench with that
+test the mutants check gives 29 of 30 and 20 of 20 in control.
 
 ``core_rdata[23]`` is one of the registers that the ECO's late clocks put
 three pads (about 0.63 ns) later. The command counts it as a port register

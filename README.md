@@ -56,8 +56,11 @@ the command counts as a port register, three pads late. Of the project's
 scripts check-gates and correlation passed, and margins failed (global route
 to detailed route lost 0.432 ns against its 0.40 ns margin). The routed
 utilization (46.08%) and the cell count (44,593) stay open on the pending
-list. Run 20's bench ran without the `drainjudge` test, which the commit
-after 798d575 adds; CI runs the bench with it.
+list. Run 20's bench ran without the `drainjudge` and `drainedge` tests,
+which later commits add; CI runs the bench with both. `drainedge` places
+strobe j+2 on the cycle in which the core drains, and catches control mutant
+111 (the sequencer's drain point without the strobe's term), which had
+survived run 20's sign-off.
 
 Release 1.0 (commit 376703d, tag release-1.0) remains the last signed-off
 layout, of the frozen RTL with the faults above: `make signoff views` on a
@@ -94,7 +97,7 @@ the latest complete sign-off figures, run 20's, are in `runs/signoff.csv`.
 | Latency, received to cancelled | at most 20 cycles | 9 | 9 | met |
 | Bench | every run passes | 16 of 16 items (run 20, without `drainjudge`) | 16 of 16 | met |
 | Coverage | 90% of lines and branches | 99.3% lines, 99.3% branches | 99.3%, 99.3% | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (this commit's bench); 19 of 20 in run 20's sign-off, before `drainedge` | 28 of 30, 19 of 20 | met |
 | Power, IR drop | - | 121.9 mW, 12.3 mV | 120.3 mW, 12.2 mV | met |
 | Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed, slack (func setup) and clocks (port skew) failed | SIGNOFF PASS, 28 checks | open |
 | Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, manifest | 26 files from run 20's layout, which is not signed off; check-views and check-timing-model pass | 26 files, checks pass | open for this RTL |
@@ -130,12 +133,9 @@ at the clock tree stage but not after routing, because a leaf is trimmed by
 pads of 0.21 ns (run record 'Release 1.0 from an empty build folder') and the
 late capture clocks add up to four pads.
 
-Weaknesses that are known and not yet removed: two mutants survived the
-bench in run 20's sign-off. Control mutant 111 takes the strobe's term out of
-the sequencer's drain point, so that a strobe which applies a due move in the
-very cycle in which the core drains also marks the move as settled early; no
-test places a strobe on that cycle. Mutant 19, a missing reset of the core's
-CONJ_TX copy, only reaches samples that leave the window before any output uses them, because EN and CONJ_TX are copied together
+Weaknesses that are known and not yet removed: one mutant survives the bench.
+Mutant 19, a missing reset of the core's CONJ_TX copy, only reaches samples
+that leave the window before any output uses them, because EN and CONJ_TX are copied together
 (run 14's record, Mutants that no legal stimulus shows). The `presetcut` test
 covers presetn over configuration writes and core_rst_n around a refused
 access, but not a tap write cut off by presetn at the moment the core captures
