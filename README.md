@@ -140,7 +140,10 @@ that leave the window before any output uses them, because EN and CONJ_TX are co
 covers presetn over configuration writes and core_rst_n around a refused
 access, but not a tap write cut off by presetn at the moment the core captures
 it, which the simulator cannot place deterministically; the repair for that
-case rests on the argument in the waiver's reason in `signoff/pcc.toml`. The
+case rests on the argument in the waiver's reason in `signoff/pcc.toml`. Two
+guard checks of the `drainjudge` test, that a move awaits slot j+1 before the
+halt and that DRAINED is set 60 cycles after it, have not yet been seen to
+fail; its DELAY and tap checks have. The
 ECO rounds do not converge as a short repair: run 19's first round fell
 from -0.586 to -2.447 ns on the tap-bank read select before the second
 recovered, and in run 20 the last round fell from +0.104 to -0.054 ns. The
