@@ -519,6 +519,15 @@ each, and where no run recorded one, the table says so.
        middle of their pins
      - run 15's rounds ended at -0.193 ns on a path from the latest routed
        root, and left one net at 0.364 pF whose wire detoured
+   * - eco_last
+     - the roots' pads put back as they were when the worst setup slack is
+       lower after the balancing than before it
+     - on run 20 the balancing took the round's start from +0.104 to
+       -0.074 ns, and the round ended at -0.054 ns
+   * - cts, eco
+     - registers that a timed path joins to a port keep their clocks
+     - run 20's ECO clocked the head of scan chain 0 three pads late, and the
+       port skew of core_clk read 0.663 ns at ss against 0.5 ns
    * - final
      - views from ``11_eco_last`` unless ``FINAL_FROM`` names another
        database

@@ -788,7 +788,10 @@ In the flow as it stands the last ECO round balances the roots once more, on
 the routed parasitics, by the same rule and inside the round's incremental
 global route, so that the new pads' nets get routing guides. On run 15 it
 took the routed spread of the roots from 0.867 to 0.483 ns as timed in the
-round, and the final spread is 0.472 ns at ss.
+round, and the final spread is 0.472 ns at ss. The round keeps the new pads
+only if the worst setup slack, timed right after the change, is not lower
+than before it; otherwise every root goes back to the pads it had. On run 20
+the round began at +0.104 ns and the balancing left -0.074 ns.
 
 Sizes
 ~~~~~
@@ -827,9 +830,13 @@ of pads ahead of its clock pin, one for each 0.21 ns by which it is below,
 and at most four in one step: clkbuf_4 pads with a clkbuf_8 last, beside the
 registers. Registers of one leaf that need the same delay share a chain. A
 register keeps its clock when its own launches would fall below 0.1 ns with
-the delay and 10% added, when it sits next to a port (its data or output net,
-or a buffer's far net, reaches a port), or when it is the register that a
-clock's port budgets refer to. Hold at the late registers' inputs loses the
+the delay and 10% added, when it is a port register, or when it is the
+register that a clock's port budgets refer to. A port register sits next to a
+port (its data or output net, or a buffer's far net, reaches a port), or a
+timed path joins it to a port: from an input port other than a clock to its
+data or scan data pin, or from its clock pin to an output port. Sign-off holds
+the registers on port paths within 0.5 ns of their clock's mean arrival, and
+the head of a scan chain is one of them. Hold at the late registers' inputs loses the
 same delay, and the hold repair that follows in each stage takes it back. The
 balancing of the last ECO round leaves the late registers out of the roots'
 arrival ranges.

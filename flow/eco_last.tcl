@@ -101,6 +101,46 @@ proc source {path args} {
   }
 }
 
+# Worst setup slack over every corner and path group
+proc worst_setup_slack {} {
+  set ends [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    error "eco_last: no constrained setup endpoint"
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# Balance the roots, and put each root back to its pads if the worst setup slack is
+# lower after the change than before it. In run 20 the round began at +0.104 ns; the
+# balancing (8 pads added, 1 taken off) left -0.074 ns, which sizing brought to +0.003 ns
+# on the estimate, and the routed round ended at -0.054 ns.
+proc balance_roots_unless_worse {} {
+  global routed_pins clock_pad_buffer
+  set before [worst_setup_slack]
+  set routed_pins [dict create]
+  set roots [routed_roots]
+  set ranges [routed_ranges $roots]
+  set shifted [shift_units $roots [median_targets $roots $ranges] $ranges "roots on routed parasitics" 12]
+  set after [worst_setup_slack]
+  puts [format "eco_last: worst setup slack %.3f ns before the roots were balanced, %.3f ns after" $before $after]
+  if {$after >= $before} {
+    return
+  }
+  set restored 0
+  foreach root $roots unit $shifted {
+    while {[dict get $unit pads] > [dict get $root pads]} {
+      set unit [unpad_unit $unit]
+      incr restored
+    }
+    while {[dict get $unit pads] < [dict get $root pads]} {
+      set unit [pad_root $unit $clock_pad_buffer]
+      incr restored
+    }
+  }
+  puts [format "eco_last: the roots keep their pads (%d pads put back as they were), worst setup slack %.3f ns" \
+    $restored [worst_setup_slack]]
+}
+
 # Balance the roots right before the round's first repair, after the round has started
 # incremental global routing: pads put in before that got no routing guides, and the
 # detailed router left their nets unrouted (4 nets in run 15's first try)
@@ -109,7 +149,7 @@ set roots_balanced 0
 proc repair_design {args} {
   if {!$::roots_balanced && [designed_clock_trees]} {
     set ::scale [$::block getDbUnitsPerMicron]
-    balance_roots
+    balance_roots_unless_worse
   }
   set ::roots_balanced 1
   uplevel 1 [list repair_design_tool {*}$args]

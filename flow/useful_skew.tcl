@@ -4,8 +4,8 @@
 # chain of buffers ahead of its clock pin, one for each 0.21 ns that it misses by and at
 # most four. The registers of one clock net that need the same delay share a chain.
 # Hold at the register's inputs loses the same delay, so the caller repairs hold next.
-# Port registers, and the register that a clock's port budgets refer to, keep their
-# clocks.
+# Port registers (a timed path joins them to a port), and the register that a clock's
+# port budgets refer to, keep their clocks.
 set skew_pad_buffer sky130_fd_sc_hd__clkbuf_4
 set skew_drive_buffer sky130_fd_sc_hd__clkbuf_8
 set skew_pad_delay 0.21
@@ -29,6 +29,26 @@ proc beside_port {iterm} {
         return 1
       }
     }
+  }
+  return 0
+}
+
+# A register that a timed path joins to a port: from an input port to its data or scan
+# data pin, or from its clock pin to an output port. Sign-off holds the registers on port
+# paths near their clock's mean arrival (port skew), and a register with a path from
+# scan_in is one of them: in run 20 the ECO clocked core_rdata[23], the head of scan
+# chain 0, three pads late and sign-off's port skew of core_clk read 0.663 ns at ss.
+proc port_register {name} {
+  set escaped [string map {[ \\[ ] \\]} $name]
+  set data [concat [get_pins -quiet $escaped/D] [get_pins -quiet $escaped/SCD]]
+  if {[llength $data] && [llength [find_timing_paths -from [all_inputs -no_clocks] -to $data \
+                                    -path_delay max -group_path_count 1]]} {
+    return 1
+  }
+  set clock [get_pins -quiet $escaped/CLK]
+  if {[llength $clock] && [llength [find_timing_paths -from $clock -to [all_outputs] \
+                                     -path_delay max -group_path_count 1]]} {
+    return 1
   }
   return 0
 }
@@ -65,7 +85,9 @@ proc delay_capture_registers {target} {
   dict for {name end} $ends {
     lassign $end slack inst data_pin
     if {$data_pin ne "D" || "$name/CLK" in $references} continue
-    if {[beside_port [$inst findITerm D]] || [beside_port [$inst findITerm Q]]} continue
+    if {[beside_port [$inst findITerm D]] || [beside_port [$inst findITerm Q]] || [port_register $name]} {
+      continue
+    }
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     set net [$clock_pin getNet]
