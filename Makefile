@@ -269,13 +269,10 @@ correlation-damaged:
 	grep "FAIL" $(ANALYSIS)/damaged/correlation.log
 	@echo "correlation-damaged: the comparison rejects the damaged estimates, as it must"
 
-# Write flow/layer_rc.tcl, which is committed with its generator: a fit for each corner
-# to the routing stage's extraction with that corner's rules (ROUTE_SPEF_CORNER.spef)
-ROUTE_SPEF ?= $(DESIGN)/8_route
+# Write flow/layer_rc.tcl, which is committed with its generator
 layer-rc:
-	ODB=$(ROUTE_ODB) SPEF=$(ROUTE_SPEF)_typical.spef OUT=$(ANALYSIS)/layer_rc $(OPENROAD) scripts/export_parasitics.tcl
-	python3 scripts/gen_layer_rc.py --def $(ANALYSIS)/layer_rc/routes.def \
-	  --spef slow=$(ROUTE_SPEF)_slow.spef --spef typical=$(ROUTE_SPEF)_typical.spef --spef fast=$(ROUTE_SPEF)_fast.spef \
+	ODB=$(ROUTE_ODB) SPEF=$(SPEF) OUT=$(ANALYSIS)/layer_rc $(OPENROAD) scripts/export_parasitics.tcl
+	python3 scripts/gen_layer_rc.py --def $(ANALYSIS)/layer_rc/routes.def --spef $(ANALYSIS)/layer_rc/routes.spef \
 	  --lef $(TECH_LEF) --current $(BUILD_DIR)/tech/rc.tcl --source $(ROUTE_ODB) \
 	  --out flow/layer_rc.tcl --report $(ANALYSIS)/layer_rc
 
@@ -285,7 +282,7 @@ layer-rc-damaged:
 	test -f $(ANALYSIS)/layer_rc/routes.spef || { echo "layer-rc-damaged: run make layer-rc first"; exit 1; }
 	awk '/^\*RES/ { cut = 1; print; next } cut == 1 { NF = 3; cut = 0 } { print }' \
 	  $(ANALYSIS)/layer_rc/routes.spef > $(ANALYSIS)/damaged/routes.spef
-	if python3 scripts/gen_layer_rc.py --def $(ANALYSIS)/layer_rc/routes.def --spef typical=$(ANALYSIS)/damaged/routes.spef \
+	if python3 scripts/gen_layer_rc.py --def $(ANALYSIS)/layer_rc/routes.def --spef $(ANALYSIS)/damaged/routes.spef \
 	  --lef $(TECH_LEF) --current $(BUILD_DIR)/tech/rc.tcl --source $(ROUTE_ODB) \
 	  --out $(ANALYSIS)/damaged/layer_rc.tcl --report $(ANALYSIS)/damaged > $(ANALYSIS)/damaged/layer_rc.log 2>&1; then \
 	  echo "layer-rc-damaged: the generator read a damaged SPEF"; exit 1; fi

@@ -96,44 +96,34 @@ Per-layer RC
 ~~~~~~~~~~~~
 
 Every stage estimates wires with ``flow/layer_rc.tcl``, which
-``apply_flow_settings`` reads, with a set of RC values for each corner; it
-fails on a corner that the file does not give. ``make layer-rc`` writes it with
+``apply_flow_settings`` reads. ``make layer-rc`` writes it with
 ``scripts/gen_layer_rc.py``, which fits each layer's capacitance and wire
-resistance by least squares to the routing stage's extraction of a routed
-database at each corner (the maximum rules at slow, the nominal ones at
-typical, the minimum ones at fast, as sign-off pairs them), with the vias at
-the LEF's resistance. The committed fit comes from run 20's routed block,
-over 42,860 nets at each corner, and predicts each net's wire resistance
-within 2.2% at the median at every corner.
+resistance by least squares to the extracted parasitics of a routed database,
+with the vias at the LEF's resistance. The committed fit comes from the routed
+block of run 04, the first layout of ``pcc`` (the RTL at 32 taps per branch,
+45,115 cells, four router passes), over 42,933 nets. It doubles the kit's wire
+resistance on met1 to met4 and predicts each net's resistance within 2.3% at
+the median, where the kit's values were 51.9% off. Fits to the routed blocks of
+runs 06 and 10 moved no layer by more than 5%, so the fit was kept.
 
-Until run 20 the stages estimated every corner with one fit to the nominal
-rules (run 04's routed block). At slow the extracted wires carry about 34%
-more resistance per micron than that, so the estimates ran short on long
-wires: on run 20 the worst path at global route, through three wires of 0.1
-to 0.3 pF, lost 0.432 ns to detailed routing, over the global route margin of
-0.40 ns, and its 0.3 pF wire carried 2.17 kohm routed against 1.70 kohm
-estimated.
-
-==============  ==============  ==============  ==============  ==============
-Layer or wire   Kit nominal, R  slow, R         typical, R      fast, R
-                (ohm/um), C     (ohm/um), C     (ohm/um), C     (ohm/um), C
-                (fF/um)         (fF/um)         (fF/um)         (fF/um)
-==============  ==============  ==============  ==============  ==============
-met1            0.619, 0.207    1.687, 0.201    1.254, 0.193    0.949, 0.171
-met2            0.619, 0.163    1.702, 0.176    1.265, 0.150    0.957, 0.135
-met3            0.085, 0.227    0.234, 0.235    0.172, 0.228    0.128, 0.198
-met4            0.085, 0.172    0.233, 0.189    0.172, 0.178    0.128, 0.165
-met5            0.009, 0.191    not fitted      not fitted      not fitted
-signal wires    0.352, 0.195    1.249, 0.201    0.928, 0.188    0.702, 0.167
-clock wires     0.085, 0.199    1.051, 0.201    0.781, 0.188    0.590, 0.167
-==============  ==============  ==============  ==============  ==============
+==============  ========================  ========================
+Layer or wire   Kit, R (ohm/um), C        Fit on run 04, R
+                (fF/um)                   (ohm/um), C (fF/um)
+==============  ========================  ========================
+met1            0.619, 0.207              1.253, 0.188
+met2            0.619, 0.163              1.266, 0.151
+met3            0.085, 0.227              0.171, 0.227
+met4            0.085, 0.172              0.169, 0.179
+met5            0.009, 0.191              0.009, 0.191 (not fitted)
+signal wires    0.352, 0.195              0.921, 0.186
+clock wires     0.085, 0.199              0.811, 0.188
+==============  ========================  ========================
 
 In the kit's column the signal wires take the mean of met2 and met3, and the
 clock wires that of met3 and met4. In the fit each is the mean over the layers
-that its nets used in the fitted route, weighted by length. met5 carries no
-signal wire and keeps the kit's values. The fit belongs to this block. On a
-new block, route it once, run ``make layer-rc`` on the routed database and
-run the stages again from the floorplan.
+that its nets used in the fitted route, weighted by length. The fit belongs to
+this block. On a new block, route it once, run ``make layer-rc`` on the routed
+database and run the stages again from the floorplan.
 
 Cell lists
 ----------
@@ -559,8 +549,8 @@ the following again.
      - Value on ``pcc``
      - How to measure it
    * - per-layer RC
-     - fit on run 20, at each corner
-     - ``make layer-rc`` on a routed database
+     - fit on run 04
+     - ``make layer-rc`` on the first routed database
    * - stage losses and margins
      - the Stage margins table
      - ``make margins`` after a full run

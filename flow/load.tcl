@@ -38,15 +38,9 @@ proc read_timing_views {} {
 
 # Apply the estimation and repair settings once a design is loaded
 proc apply_flow_settings {} {
-  global repo_dir tech_dir min_routing_layer max_routing_layer corners
-  # Estimate wires with the per-layer RC fitted to this block's routed parasitics, at
-  # each corner with that corner's extraction rules
+  global repo_dir tech_dir min_routing_layer max_routing_layer
+  # Estimate wires with the per-layer RC fitted to this block's routed parasitics
   source $repo_dir/flow/layer_rc.tcl
-  foreach corner [dict keys $corners] {
-    if {$corner ni $layer_rc_corners} {
-      error "apply_flow_settings: flow/layer_rc.tcl has no RC for corner $corner"
-    }
-  }
   set_dont_use [read_lines $tech_dir/dont_use.txt]
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 }

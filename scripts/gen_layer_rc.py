@@ -207,30 +207,43 @@ def median_error(rows, targets, values, layers):
     return statistics.median(errors)
 
 
-def corner_fit(name, path, wires, clocks, cut_ohms, current):
-    """Each layer's R and C, and the wire RC of signal and clock nets, fitted to one SPEF"""
-    parasitics = read_spef(path)
-    print(f"gen_layer_rc: {name}: {len(parasitics)} nets in {path}")
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--lef", required=True, help="technology LEF, for the vias")
+    parser.add_argument("--current", required=True, help="the flow's current RC file, for comparison")
+    parser.add_argument("--source", required=True, help="database named in the generated file's title")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    via_cuts, cut_ohms = read_lef_vias(arguments.lef)
+    wires, clocks = read_def(arguments.def_file, via_cuts)
+    parasitics = read_spef(arguments.spef)
+    print(f"gen_layer_rc: {len(wires)} nets in the DEF, {len(clocks)} of them clock nets, "
+          f"{len(parasitics)} in the SPEF")
+    if not clocks:
+        fail("no clock nets (USE CLOCK) in the DEF")
 
     # Pair routed nets of some length with their parasitics
     rows, capacitances, resistances, kinds = [], [], [], []
-    for net, (lengths, cuts) in wires.items():
+    for name, (lengths, cuts) in wires.items():
         total = sum(lengths.values())
-        if total < SHORTEST_NET_UM or net not in parasitics:
+        if total < SHORTEST_NET_UM or name not in parasitics:
             continue
-        capacitance, resistance = parasitics[net]
+        capacitance, resistance = parasitics[name]
         if capacitance <= 0 or resistance <= 0:
             continue
         via_ohms = sum(cut_ohms[cut] * count for cut, count in cuts.items())
         rows.append([lengths[layer] for layer in LAYERS])
         capacitances.append(capacitance)
         resistances.append(max(resistance - via_ohms, 0.0) * 1e-3)
-        kinds.append("clock" if net in clocks else "signal")
-    matched = sum(1 for net in wires if net in parasitics)
-    print(f"gen_layer_rc: {name}: {matched} nets matched by name, {len(rows)} fitted "
-          f"(at least {SHORTEST_NET_UM:g} um routed)")
+        kinds.append("clock" if name in clocks else "signal")
+    matched = sum(1 for name in wires if name in parasitics)
+    print(f"gen_layer_rc: {matched} nets matched by name, {len(rows)} fitted (at least {SHORTEST_NET_UM:g} um routed)")
     if len(rows) < 1000:
-        fail(f"{name}: only {len(rows)} nets to fit")
+        fail(f"only {len(rows)} nets to fit")
 
     # Fit each layer's capacitance and resistance per micron
     capacitance = fit(rows, capacitances, LAYERS)
@@ -239,9 +252,10 @@ def corner_fit(name, path, wires, clocks, cut_ohms, current):
         if capacitance[layer] is None:
             continue
         if capacitance[layer] <= 0 or resistance[layer] <= 0:
-            fail(f"{name}: {layer}: fitted R {resistance[layer]} or C {capacitance[layer]} is not positive")
+            fail(f"{layer}: fitted R {resistance[layer]} or C {capacitance[layer]} is not positive")
 
     # Weight the layers by routed length for the placement estimates
+    current = read_rc_file(arguments.current)
     lengths = {kind: dict.fromkeys(LAYERS, 0.0) for kind in ("signal", "clock")}
     for row, kind in zip(rows, kinds):
         for layer, length in zip(LAYERS, row):
@@ -252,7 +266,7 @@ def corner_fit(name, path, wires, clocks, cut_ohms, current):
                 if layer in WRITTEN_LAYERS and capacitance[layer] is not None}
         total = sum(used.values())
         if total <= 0:
-            fail(f"{name}: no routed {kind} wire on a fitted layer")
+            fail(f"no routed {kind} wire on a fitted layer")
         wire_rc[kind] = (sum(resistance[layer] * length for layer, length in used.items()) / total,
                          sum(capacitance[layer] * length for layer, length in used.items()) / total)
 
@@ -260,110 +274,60 @@ def corner_fit(name, path, wires, clocks, cut_ohms, current):
     for layer in WRITTEN_LAYERS:
         if capacitance[layer] is None:
             if layer not in current:
-                fail(f"{name}: {layer}: not routed and not in the current RC file")
+                fail(f"{layer}: not routed and not in {arguments.current}")
             resistance[layer], capacitance[layer] = current[layer]
-            print(f"gen_layer_rc: {name}: {layer} carries no signal wire, kept from the current RC file")
+            print(f"gen_layer_rc: {layer} carries no signal wire, kept from {arguments.current}")
 
-    errors = {
-        "current": (median_error(rows, capacitances, {layer: current.get(layer, (0.0, 0.0))[1] for layer in LAYERS},
-                                 LAYERS),
-                    median_error(rows, resistances, {layer: current.get(layer, (0.0, 0.0))[0] for layer in LAYERS},
-                                 LAYERS)),
-        "fitted": (median_error(rows, capacitances, capacitance, LAYERS),
-                   median_error(rows, resistances, resistance, LAYERS)),
-    }
-    routed = {layer: sum(row[LAYERS.index(layer)] for row in rows) / 1000 for layer in LAYERS}
-    return {"rows": len(rows), "capacitance": capacitance, "resistance": resistance, "wire_rc": wire_rc,
-            "errors": errors, "routed": routed, "total_c": sum(capacitances)}
-
-
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--spef", required=True, action="append",
-                        help="CORNER=FILE, the routed parasitics extracted for one of the flow's corners; once per corner")
-    parser.add_argument("--lef", required=True, help="technology LEF, for the vias")
-    parser.add_argument("--current", required=True, help="the kit's nominal RC file, for comparison")
-    parser.add_argument("--source", required=True, help="database named in the generated file's title")
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--report", required=True)
-    arguments = parser.parse_args()
-
-    spefs = {}
-    for entry in arguments.spef:
-        corner, _, path = entry.partition("=")
-        if not re.fullmatch(r"[a-z]+", corner) or not path:
-            fail(f"--spef {entry}: not CORNER=FILE")
-        if corner in spefs:
-            fail(f"--spef: corner {corner} given twice")
-        spefs[corner] = path
-
-    via_cuts, cut_ohms = read_lef_vias(arguments.lef)
-    wires, clocks = read_def(arguments.def_file, via_cuts)
-    print(f"gen_layer_rc: {len(wires)} nets in the DEF, {len(clocks)} of them clock nets")
-    if not clocks:
-        fail("no clock nets (USE CLOCK) in the DEF")
-    current = read_rc_file(arguments.current)
-    fits = {corner: corner_fit(corner, path, wires, clocks, cut_ohms, current) for corner, path in spefs.items()}
-
-    # Write the RC file: each corner's lines apply where the session defines that corner
-    corner_list = " ".join(spefs)
+    # Write the RC file
     title = (f"# Generated by scripts/gen_layer_rc.py from the extracted parasitics of "
-             f"{os.path.basename(arguments.source)} at each corner. Do not edit.")
+             f"{os.path.basename(arguments.source)}. Do not edit.")
     lines = [title,
-             "# Least-squares fit over the routed nets of total C and of wire R (vias taken out at the LEF's values),",
-             "# for each corner from the routing stage's extraction with that corner's rules.",
-             "# Units: kohm/um and pF/um; vias in kohm per cut. Read in apply_flow_settings, where corners is set.",
-             "",
-             f"set layer_rc_corners {{{corner_list}}}"]
-    for corner, result in fits.items():
-        lines += ["", f"# {corner}: {result['rows']} nets", f"if {{[dict exists $corners {corner}]}} {{"]
-        for layer in WRITTEN_LAYERS:
-            lines.append(f"  set_layer_rc -corner {corner} -layer {layer} -resistance {result['resistance'][layer]:.4e} "
-                         f"-capacitance {result['capacitance'][layer]:.4e}")
-        for cut in CUTS:
-            lines.append(f"  set_layer_rc -corner {corner} -via {cut} -resistance {cut_ohms[cut] * 1e-3:.4e}")
-        for kind in ("signal", "clock"):
-            lines.append(f"  set_wire_rc -corner {corner} -{kind} -resistance {result['wire_rc'][kind][0]:.4e} "
-                         f"-capacitance {result['wire_rc'][kind][1]:.4e}")
-        lines.append("}")
+             f"# Least-squares fit over {len(rows)} routed nets of total C and of wire R (vias taken out at the LEF's values).",
+             "# Units: kohm/um and pF/um; vias in kohm per cut.", ""]
+    for layer in WRITTEN_LAYERS:
+        lines.append(f"set_layer_rc -layer {layer} -resistance {resistance[layer]:.4e} -capacitance {capacitance[layer]:.4e}")
+    for cut in CUTS:
+        lines.append(f"set_layer_rc -via {cut} -resistance {cut_ohms[cut] * 1e-3:.4e}")
+    for kind in ("signal", "clock"):
+        lines.append(f"set_wire_rc -{kind} -resistance {wire_rc[kind][0]:.4e} -capacitance {wire_rc[kind][1]:.4e}")
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as output:
         output.write("\n".join(lines) + "\n")
     print(f"gen_layer_rc: wrote {arguments.out}")
 
-    # Compare with the kit's nominal values
+    # Compare with the current file
+    fitted_error_c = median_error(rows, capacitances, capacitance, LAYERS)
+    fitted_error_r = median_error(rows, resistances, resistance, LAYERS)
+    current_c = {layer: current.get(layer, (0.0, 0.0))[1] for layer in LAYERS}
+    current_r = {layer: current.get(layer, (0.0, 0.0))[0] for layer in LAYERS}
+    current_error_c = median_error(rows, capacitances, current_c, LAYERS)
+    current_error_r = median_error(rows, resistances, current_r, LAYERS)
+    total_c = sum(capacitances)
     report = ["Per-layer RC against extraction", "===============================", "",
-              f"Source: {arguments.source}; the kit's nominal values from {os.path.basename(arguments.current)}.", ""]
-    for corner, result in fits.items():
-        title = f"Corner {corner}: {spefs[corner]}"
-        report += [title, "-" * len(title), "",
-                   f"{result['rows']} nets, {result['total_c']:.1f} pF of wire capacitance.", "",
-                   "======  ==========  ==========  ==========  ==========  ===========",
-                   "Layer   R nominal   R fitted    C nominal   C fitted    Routed",
-                   "        (ohm/um)    (ohm/um)    (fF/um)     (fF/um)     length (mm)",
-                   "======  ==========  ==========  ==========  ==========  ==========="]
-        for layer in LAYERS:
-            fitted_r = result["resistance"].get(layer)
-            fitted_c = result["capacitance"].get(layer)
-            nominal_r, nominal_c = current.get(layer, (0.0, 0.0))
-            report.append(f"{layer:6s}  {1e3 * nominal_r:10.3f}  "
-                          f"{1e3 * fitted_r if fitted_r is not None else float('nan'):10.3f}  "
-                          f"{1e3 * nominal_c:10.4f}  "
-                          f"{1e3 * fitted_c if fitted_c is not None else float('nan'):10.4f}  "
-                          f"{result['routed'][layer]:11.1f}")
-        wire_rc = result["wire_rc"]
-        report += ["======  ==========  ==========  ==========  ==========  ===========", "",
-                   "Median relative error of each net's total C and wire R, predicted from its routed",
-                   "lengths per layer:", "",
-                   "=======  =======  =======",
-                   "Set      C        R",
-                   "=======  =======  =======",
-                   f"nominal  {100 * result['errors']['current'][0]:6.1f}%  {100 * result['errors']['current'][1]:6.1f}%",
-                   f"fitted   {100 * result['errors']['fitted'][0]:6.1f}%  {100 * result['errors']['fitted'][1]:6.1f}%",
-                   "=======  =======  =======", "",
-                   f"Signal wires: {1e3 * wire_rc['signal'][0]:.3f} ohm/um, {1e3 * wire_rc['signal'][1]:.4f} fF/um; "
-                   f"clock wires: {1e3 * wire_rc['clock'][0]:.3f} ohm/um, {1e3 * wire_rc['clock'][1]:.4f} fF/um.", ""]
+              f"Source: {arguments.source}, {len(rows)} nets, {total_c:.1f} pF of wire capacitance.", "",
+              "======  ==========  ==========  ==========  ==========  ===========",
+              "Layer   R current   R fitted    C current   C fitted    Routed",
+              "        (ohm/um)    (ohm/um)    (fF/um)     (fF/um)     length (mm)",
+              "======  ==========  ==========  ==========  ==========  ==========="]
+    for layer in LAYERS:
+        routed = sum(row[LAYERS.index(layer)] for row in rows) / 1000
+        fitted_r = resistance.get(layer)
+        fitted_c = capacitance.get(layer)
+        report.append(f"{layer:6s}  {1e3 * current_r[layer]:10.3f}  "
+                      f"{1e3 * fitted_r if fitted_r is not None else float('nan'):10.3f}  "
+                      f"{1e3 * current_c[layer]:10.4f}  "
+                      f"{1e3 * fitted_c if fitted_c is not None else float('nan'):10.4f}  {routed:11.1f}")
+    report += ["======  ==========  ==========  ==========  ==========  ===========", "",
+               "Median relative error of each net's total C and wire R, predicted from its routed",
+               "lengths per layer:", "",
+               "=======  =======  =======",
+               "Set      C        R",
+               "=======  =======  =======",
+               f"current  {100 * current_error_c:6.1f}%  {100 * current_error_r:6.1f}%",
+               f"fitted   {100 * fitted_error_c:6.1f}%  {100 * fitted_error_r:6.1f}%",
+               "=======  =======  =======", "",
+               f"Signal wires: {1e3 * wire_rc['signal'][0]:.3f} ohm/um, {1e3 * wire_rc['signal'][1]:.4f} fF/um; "
+               f"clock wires: {1e3 * wire_rc['clock'][0]:.3f} ohm/um, {1e3 * wire_rc['clock'][1]:.4f} fF/um.", ""]
     os.makedirs(arguments.report, exist_ok=True)
     with open(os.path.join(arguments.report, "layer_rc.rst"), "w") as output:
         output.write("\n".join(report) + "\n")
