@@ -68,7 +68,11 @@ puts "global_route: before repair\n[corner_slacks]"
 # repair_timing -setup with these parasitics ran 30 minutes without ending a pass.
 # Incremental routing of the repaired nets did not end either: with overflow left, it
 # kept ripping up the nets near each congested cell (endIncremental, getCongestionNets).
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# Buffer every wire longer than 1000 um. The tool's own limit, from the nominal RC, is
+# 2.75 mm, and at ss the maximum rules give a met2 wire 34% more resistance than the
+# estimate. On runs 20 and 21a the worst routed path ran through two wires of about
+# 0.3 pF and 1.6 mm, and the worst slack fell by 0.43 ns from global to detailed routing.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length 1000
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 # Allow long moves: a wire buffer put in the south channel, far from the capture rows,
