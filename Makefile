@@ -192,6 +192,38 @@ check-signoff-target-damaged:
 	grep "^FAIL" $(DESIGN)/ci/no_scripts.log
 	@echo "check-signoff-target-damaged: the check rejects the signoff target without the scripts, as it must"
 
+.PHONY: drainjudge-guards-damaged
+DRAINJUDGE := $(DESIGN)/ci/drainjudge
+DRAINJUDGE_RUN = python3 scripts/bench_sim.py --design $(DESIGN_JSON) --testbench $(DRAINJUDGE)/$(1)/pcc_tb.sv \
+  --work $(DRAINJUDGE)/$(1) +test=drainjudge +seed=5 > $(DRAINJUDGE)/$(1).log 2>&1
+DRAINJUDGE_TASK := /task automatic test_drainjudge/,/endtask/
+
+drainjudge-guards-damaged:
+	rm -rf $(DRAINJUDGE)
+	mkdir -p $(DRAINJUDGE)/intact $(DRAINJUDGE)/no_adapt $(DRAINJUDGE)/halt_adapting
+	sed '/task automatic run_test/,/endtask/{/"drainjudge"/!{/: test_[a-z]*();$$/d}}' tb/pcc_tb.sv \
+	  > $(DRAINJUDGE)/intact/pcc_tb.sv
+	sed '$(DRAINJUDGE_TASK){/cfg_write_held(A_CTRL, C_EN | C_ADAPT | C_DLL);/d}' \
+	  $(DRAINJUDGE)/intact/pcc_tb.sv > $(DRAINJUDGE)/no_adapt/pcc_tb.sv
+	sed '$(DRAINJUDGE_TASK)s/cfg_write(A_CTRL, C_EN | C_DLL);/cfg_write(A_CTRL, C_EN | C_ADAPT | C_DLL);/' \
+	  $(DRAINJUDGE)/intact/pcc_tb.sv > $(DRAINJUDGE)/halt_adapting/pcc_tb.sv
+	$(call DRAINJUDGE_RUN,intact) || \
+	  { tail -20 $(DRAINJUDGE)/intact.log; echo "drainjudge-guards-damaged: the test fails on its undamaged copy"; exit 1; }
+	grep "^bench_sim: PASS" $(DRAINJUDGE)/intact.log
+	if $(call DRAINJUDGE_RUN,no_adapt); then \
+	  echo "drainjudge-guards-damaged: the test passed a pause with no move pending"; exit 1; fi
+	grep -q "^FAIL at [0-9.]* ns: judge round 0: no later move awaits slot j+1 at the pause$$" $(DRAINJUDGE)/no_adapt.log || \
+	  { tail -20 $(DRAINJUDGE)/no_adapt.log; echo "drainjudge-guards-damaged: the pause without a move failed for another reason"; exit 1; }
+	grep "^FAIL" $(DRAINJUDGE)/no_adapt.log
+	@echo "drainjudge-guards-damaged: the test rejects a pause with no move pending, as it must"
+	if $(call DRAINJUDGE_RUN,halt_adapting); then \
+	  echo "drainjudge-guards-damaged: the test passed a halt that keeps ADAPT set"; exit 1; fi
+	grep -q "^FAIL at [0-9.]* ns: judge round 0: STATUS [0-9a-f]* 60 cycles after the halt, not drained$$" \
+	  $(DRAINJUDGE)/halt_adapting.log || \
+	  { tail -20 $(DRAINJUDGE)/halt_adapting.log; echo "drainjudge-guards-damaged: the halt with ADAPT set failed for another reason"; exit 1; }
+	grep "^FAIL" $(DRAINJUDGE)/halt_adapting.log
+	@echo "drainjudge-guards-damaged: the test rejects a halt that keeps ADAPT set, as it must"
+
 # Checks on the globally placed design
 
 ci-flow: check-flow check-floorplan check-floorplan-damaged check-reset-sim check-reset-sim-damaged
