@@ -172,7 +172,7 @@ SIGNOFF := signoff run -j 4 signoff/pcc.toml
 # PARTIAL, the best verdict of a partial or early run, exits 0.
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci
-	$(MAKE) check-signoff-target check-signoff-target-damaged
+	$(MAKE) check-signoff-target check-signoff-target-damaged drainjudge-guards-damaged
 	$(MAKE) ci-flow
 	$(SIGNOFF) --early $(DESIGN)/4_1_global.odb --out $(BUILD_DIR)/signoff/early
 

@@ -140,10 +140,11 @@ that leave the window before any output uses them, because EN and CONJ_TX are co
 covers presetn over configuration writes and core_rst_n around a refused
 access, but not a tap write cut off by presetn at the moment the core captures
 it, which the simulator cannot place deterministically; the repair for that
-case rests on the argument in the waiver's reason in `signoff/pcc.toml`. Two
-guard checks of the `drainjudge` test, that a move awaits slot j+1 before the
-halt and that DRAINED is set 60 cycles after it, have not yet been seen to
-fail; its DELAY and tap checks have. The
+case rests on the argument in the waiver's reason in `signoff/pcc.toml`. The
+damaged runs of the `drainjudge` guards build a copy of the testbench cut
+down to that test, with Verilator's C++ unoptimized, and match exact lines of
+the testbench, so a change to those lines makes the target fail until its
+edits are brought along. The
 ECO rounds do not converge as a short repair: run 19's first round fell
 from -0.586 to -2.447 ns on the tap-bank read select before the second
 recovered, and in run 20 the last round fell from +0.104 to -0.054 ns. The
@@ -244,6 +245,9 @@ the flow through global placement with its checks on constraints, macros and
 supplies, the floorplan and scan check (and its run on a damaged floorplan,
 which must fail), the four-state reset simulation (and its run on a damaged
 netlist, which must fail), the check that `make signoff` runs the project's
-scripts (and its run on a Makefile without them, which must fail) and
-`signoff run --early` on the placed database.
+scripts (and its run on a Makefile without them, which must fail), the two
+guard checks of the `drainjudge` test on damaged copies of the testbench (a
+pause with no move pending and a halt that keeps ADAPT set, each of which must
+fail with its guard's message) and `signoff run --early` on the placed
+database.
 `.ci/run` calls it on a clean checkout, in about 30 minutes.
