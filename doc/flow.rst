@@ -460,6 +460,11 @@ each, and where no run recorded one, the table says so.
      - setup repair with these parasitics ran 30 minutes without ending a
        pass, and incremental routing did not end with overflow left
    * - global_route
+     - wires over 1000 um buffered in the slew and load repair
+     - the tool's own limit is 2.75 mm, from the nominal RC. On runs 20 and
+       21a the worst routed path ran through two 0.3 pF wires of about 1.6
+       mm, and detailed routing lost 0.43 ns against the estimate
+   * - global_route
      - antenna jumpers, then diodes, with a ratio margin of 10%
      - on run 09's routes 723 nets fell to 45, and the same repair after
        detailed routing left the router with 99 markers after two hours
