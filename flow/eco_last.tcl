@@ -139,6 +139,16 @@ proc balance_roots_unless_worse {} {
   }
   puts [format "eco_last: the roots keep their pads (%d pads put back as they were), worst setup slack %.3f ns" \
     $restored [worst_setup_slack]]
+
+  # Count the re-created pads as new cells of the round, so that they are legalized. A pad
+  # that comes back under its old name and master would otherwise be locked where it was
+  # put, on top of its neighbours (DPL-0033 in run 21a's first try).
+  foreach root $roots unit $shifted {
+    if {[dict get $unit pads] == [dict get $root pads]} continue
+    for {set pad 1} {$pad <= [dict get $root pads]} {incr pad} {
+      dict unset ::before_insts [dict get $root name]_pad_$pad
+    }
+  }
 }
 
 # Balance the roots right before the round's first repair, after the round has started
