@@ -37,7 +37,10 @@ clone, and signs off twice, the second time after changes to the ECO stages
 alone; its row gives the second sign-off. Run 20 lays out the RTL with its
 fifth repair and a reset trunk on the middle band, from an empty build folder
 in one clone, to a sign-off that fails functional setup at one endpoint and
-the port skew of core_clk.
+the port skew of core_clk. Run 21 lays the same RTL out with port registers kept on
+their clocks, a guarded root balance in the last ECO round and a 1000 um wire
+limit at global route, in three clones that share stage results, to SIGNOFF
+PASS; the routed utilization and the cell count stay open.
 
 ===========================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 Run                          Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cells    Cell area
@@ -62,6 +65,7 @@ Run                          Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (
 18-repaired-rtl              63f8b67  GDS, sign-off   -0.593    -16.7     +0.047     0         0      44,647   0.641 mm2
 19-late-capture-clocks       e00c704  GDS, sign-off   +0.108    0.0       +0.050     0         0      44,647   0.644 mm2
 20-reset-trunk               798d575  GDS, sign-off   -0.054    -0.1      +0.039     0         0      44,593   0.637 mm2
+21-port-registers            edef3de  GDS, sign-off   +0.044    0.0       +0.050     0         0      44,593   0.643 mm2
 ===========================  =======  ==============  ========  ========  =========  ========  =====  =======  =========
 
 Cells are counted after synthesis; cell area is the placed standard-cell area

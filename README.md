@@ -9,20 +9,22 @@ delay line, a Doppler derotator and a delay-lock loop. It is one flat sky130hd
 block, `pcc`, with eight SRAM macros, an 80 MHz core clock and a 50 MHz APB
 clock.
 
-![Layout by unit](runs/images/units-run20.png)
+![Layout by unit](runs/images/units-run21.png)
 
-The picture shows run 20's layout of the RTL at this commit, with the standard
+The picture shows run 21's layout of the RTL at this commit, with the standard
 cells coloured by the unit that they serve (by name, or else by the registers
 that they feed) and the clock-tree and repair cells in grey: the delay-line
 macros along the north edge, the tap banks along the south edge, and the logic
 in the band between the rows and in the centre of the south row.
-`runs/images/routed-run20.png` shows the routed layout, and `units.png` and
+`runs/images/routed-run21.png` shows the routed layout, and `units.png` and
 `routed.png` show release 1.0's.
 
 Status
 ------
 
-The RTL at this commit is not signed off. It carries five repairs over the
+The RTL at this commit is signed off by the command (SIGNOFF PASS, run 21),
+with the routed utilization and the cell count open on the pending list. It
+carries five repairs over the
 frozen RTL of release 1.0, each with a bench test that fails on the frozen RTL
 and passes now:
 
@@ -40,30 +42,28 @@ routed utilization and the cell count), and fails unless the command gives
 SIGNOFF PASS and every script passes; a miss on the pending list is reported
 as open and fails it too. CI checks that wiring (`check-signoff-target`).
 
-Run 20 (run record 'A reset trunk on the middle band') laid this RTL out from
-an empty build folder in one clone, with the flow of commit 798d575, which
-this commit's flow equals. The clock tree stage lays the reset tree out as a
-trunk along the middle band with a local tree for each column, and clocks
-late the capture registers that still miss, and the ECO rounds do the same
-for the routed misses. The reset pin now closes in shift mode (+0.774 ns of
-recovery at ss, against -0.146 ns in run 19), and shift mode passes whole.
-The command gave SIGNOFF FAIL with 26 checks passed (DRC, LVS, hold, IR drop,
-equivalence, gate simulation, bench, coverage, mutants and the rest) and two
-failed. Functional setup misses by 0.054 ns at one endpoint in the filter,
-left by the last ECO round's root balancing. The port skew of core_clk at ss
-is 0.663 ns against 0.5 ns, because the ECO clocked `core_rdata[23]`, which
-the command counts as a port register, three pads late. Of the project's
-scripts check-gates and correlation passed, and margins failed (global route
-to detailed route lost 0.432 ns against its 0.40 ns margin). The routed
-utilization (46.08%) and the cell count (44,593) stay open on the pending
-list. Run 20's bench ran without the `drainjudge` and `drainedge` tests,
-which later commits add; CI runs the bench with both. `drainedge` places
-strobe j+2 on the cycle in which the core drains, and catches control mutant
-111 (the sequencer's drain point without the strobe's term), which had
-survived run 20's sign-off.
+Run 21 (run record 'Port registers, a guarded root balance and a 1000 um wire
+limit') laid this RTL out with the flow of commit edef3de, which this commit's
+flow equals; at edef3de `make final` finds every stage up to date. The late
+capture clocks leave every port register on its clock, a register that a
+timed path joins to a port included; the last ECO round keeps its balancing of
+the clock roots only if setup is no worse; and the global route stage buffers
+every wire over 1000 um. The command gave SIGNOFF PASS with 28 checks
+passed: functional setup +0.044 ns and shift mode +0.401 ns at ss, hold
++0.318, +0.109 and +0.050 ns at ss, tt and ff, the port skew of core_clk
+0.166 ns, 122.0 mW and 12.3 mV of IR drop, the bench with every test, and
+mutants 29 of 30 with 20 of 20 in control. Of the project's scripts
+check-gates, correlation (median 0.54%) and margins passed (global route to
+detailed route lost 0.373 ns against 0.40 ns). The routed utilization
+(46.49%) and the cell count (44,593) are open on the pending list, so
+`make signoff` ends OPEN and exits 1. The hand-off views of this layout are
+written and checked (26 files, `make check-views` and `make
+check-timing-model` pass). Run 20's layout of the same RTL had missed
+functional setup by 0.054 ns, the port skew of core_clk (0.663 ns) and the
+global route margin (0.432 ns).
 
-Release 1.0 (commit 376703d, tag release-1.0) remains the last signed-off
-layout, of the frozen RTL with the faults above: `make signoff views` on a
+Release 1.0 (commit 376703d, tag release-1.0) is the last release, a
+layout of the frozen RTL with the faults above: `make signoff views` on a
 clean checkout of that commit rebuilds it byte for byte and gives SIGNOFF PASS
 (run 16, run record 'Release 1.0 from an empty build folder'). No ECO script or
 metal patch stands outside the flow: the ECO rounds are the flow's `eco` and
@@ -71,36 +71,36 @@ metal patch stands outside the flow: the ECO rounds are the flow's `eco` and
 `CLOCK_TREE=stock` and `CLOCK_TREE=balanced` are options of the flow, built
 neither by default nor in CI; the balanced variant ran at commit 376703d
 (run 17). Timing is at ss_100C_1v60 with 5% OCV and the clock uncertainties;
-the latest complete sign-off figures, run 20's, are in `runs/signoff.csv`.
+the latest complete sign-off figures, run 21's, are in `runs/signoff.csv`.
 
-| Target | Specification | Run 20, this RTL | Release 1.0, run 16 | State |
+| Target | Specification | Run 21, this RTL | Release 1.0, run 16 | State |
 |---|---|---|---|---|
 | core_clk, placed, ideal clocks | WNS -0.63 ns or better | +0.145 ns | +0.315 ns | met |
 | core_clk after the clock tree | 12.5 ns, 1.0 ns margin | +0.129 ns | +0.139 ns | met |
-| core_clk, routed, sign-off extraction | 12.5 ns | -0.054 ns (func, 1 endpoint), +0.376 ns (shift; reset recovery +0.774 ns) | +0.040 ns (func), +0.244 ns (shift) | open |
+| core_clk, routed, sign-off extraction | 12.5 ns | +0.044 ns (func), +0.401 ns (shift; reset recovery +1.132 ns) | +0.040 ns (func), +0.244 ns (shift) | met |
 | pclk, sign-off | 20 ns | met | met | met |
-| Hold, every corner, sign-off | no violation | +0.319 / +0.102 / +0.039 ns at ss / tt / ff | +0.361 / +0.119 / +0.046 ns | met |
+| Hold, every corner, sign-off | no violation | +0.318 / +0.109 / +0.050 ns at ss / tt / ff | +0.361 / +0.119 / +0.046 ns | met |
 | Cells after synthesis | about 36,000 | 44,593 | 44,235 | open: planned size corrected to about 44,500 |
-| Utilization (cells over core outside macros and keep-outs) | 45% routed | 46.08% | 45.99% | open |
+| Utilization (cells over core outside macros and keep-outs) | 45% routed | 46.49% | 45.99% | open |
 | Outline | fixed, 3214.48 x 1071.68 um, at most 3,445,000 um2 | 3214.48 x 1071.68 um | same | met |
-| core_clk skew | 0.35 ns at ss (aim) | insertion 5.630 to 6.295 ns at ss on routed parasitics before the last round (flow's view); port skew 0.663 ns against the command's 0.5 ns | 0.472 ns; 0.45 ns | open |
+| core_clk skew | 0.35 ns at ss (aim) | insertion 5.596 to 6.516 ns at ss on routed parasitics before the last round (flow's view); port skew 0.166 ns against the command's 0.5 ns | 0.472 ns; 0.45 ns | open |
 | Global-route overflow | none | 0 | 0 | met |
 | Detailed-route violations | none | 0 markers; routing and LVS pass | same | met |
 | DRC (the kit's deck) | clean | clean; density not checked | same | met |
 | Antenna violations | none | none | none | met |
 | Slew and load | within the limits | within at every corner | within | met |
-| Clock-pin slew at typical | at most 150 ps | 126.3 ps | 113.71 ps | met |
-| Correlation, global route against extraction | median within 5%, 95% within 10% | median 1.02%, 100% within 10% | 2.21%, 100% | met |
-| Stage margins | each stage's margin covers its loss | placement 0.016 ns within 0.30; clock tree 0.676 within 1.00; global route 0.432 over 0.40 | met | open |
+| Clock-pin slew at typical | at most 150 ps | 122.6 ps | 113.71 ps | met |
+| Correlation, global route against extraction | median within 5%, 95% within 10% | median 0.54%, 100% within 10% | 2.21%, 100% | met |
+| Stage margins | each stage's margin covers its loss | placement 0.016 ns within 0.30; clock tree 0.523 within 1.00; global route 0.373 within 0.40 | met | met |
 | Sample interval | 16 cycles | 16.00 (`workload`) | 16.00 | met |
 | Taps per branch | 24 to 40 | 24 | 24 | met |
 | Latency, received to cancelled | at most 20 cycles | 9 | 9 | met |
-| Bench | every run passes | 16 of 16 items (run 20, without `drainjudge`) | 16 of 16 | met |
+| Bench | every run passes | 16 of 16 items | 16 of 16 | met |
 | Coverage | 90% of lines and branches | 99.3% lines, 99.3% branches | 99.3%, 99.3% | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (this commit's bench); 19 of 20 in run 20's sign-off, before `drainedge` | 28 of 30, 19 of 20 | met |
-| Power, IR drop | - | 121.9 mW, 12.3 mV | 120.3 mW, 12.2 mV | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed, slack (func setup) and clocks (port skew) failed | SIGNOFF PASS, 28 checks | open |
-| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, manifest | 26 files from run 20's layout, which is not signed off; check-views and check-timing-model pass | 26 files, checks pass | open for this RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 | met |
+| Power, IR drop | - | 122.0 mW, 12.3 mV | 120.3 mW, 12.2 mV | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `make signoff` OPEN on the two pending items | SIGNOFF PASS, 28 checks | met |
+| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, manifest | 26 files from run 21's layout; check-views and check-timing-model pass | 26 files, checks pass | met |
 
 What is closed: the specification, interface and review table, now with the
 decided rule for delay-lock moves that meet a halt of adaptation or a drain;
@@ -109,29 +109,22 @@ and the bench, which passes with coverage and mutants in CI; the RTL with its
 five repairs; the constraints for both modes; the outline; global routing
 without overflow; routing without shorts, LVS and DRC clean; antennas; slew
 and load; the rtl comparison, equivalence and gate simulation; hold at every
-corner; IR drop and power; shift mode of this RTL's layout, the reset pin
-included (run 20); the flow from synthesis to GDS; `make signoff` with the
-project's own scripts; the correlation of the setup estimate after global
-routing; the project's own checks, each seen to fail on a damaged input.
+corner; IR drop and power; setup in both modes and the port skew of this
+RTL's layout, and the command's SIGNOFF PASS on it (run 21); the stage
+margins; the hand-off views of run 21's layout; the flow from synthesis to
+GDS; `make signoff` with the project's own scripts; the correlation of the
+setup estimate after global routing; the project's own checks, each seen to
+fail on a damaged input.
 
-What is open: full sign-off of this RTL's layout, and so hand-off views of a
-signed-off layout (run 20's views are written and checked). Run
-20 misses functional setup by 0.054 ns at one endpoint
-(`u_filter.cross_q_de[15]`), which the last ECO round's root balancing left
-after routing; the port skew of core_clk at ss (0.663 ns against 0.5 ns),
-since the late capture clocks test a register for a port only by its own nets
-and buffers and so put three pads on `core_rdata[23]`, which the command
-counts as a port register; and the global route stage's margin (0.432 ns lost
-to detailed routing against 0.40 ns). The next changes are in the ECO stages:
-keep every register that the command counts as a port register on its clock,
-and keep the last round from giving back the setup margin that its root
-balancing costs (run record 'A reset trunk on the middle band'). Neither was
-tried. Also open: the cell count, 24% above the requirements' 36,000 at the
-lowest T the architecture accepts; the routed utilization (both in
-`signoff/pending`); and the skew aim (0.35 ns), which the designed trees meet
-at the clock tree stage but not after routing, because a leaf is trimmed by
-pads of 0.21 ns (run record 'Release 1.0 from an empty build folder') and the
-late capture clocks add up to four pads.
+What is open: the cell count, 24% above the requirements' 36,000 at the
+lowest T the architecture accepts, and the routed utilization, 46.49% against
+45% (the global route stage's 1000 um wire limit adds 0.57 points). Both are
+in `signoff/pending`, so `make signoff` ends OPEN. Also open: the skew aim
+(0.35 ns), which the designed trees meet at the clock tree stage but not after
+routing, because a leaf is trimmed by pads of 0.21 ns (run record 'Release
+1.0 from an empty build folder') and the late capture clocks add up to four
+pads. No release run (`signoff run --release`) has been made of run 21's
+layout.
 
 Weaknesses that are known and not yet removed: one mutant survives the bench.
 Mutant 19, a missing reset of the core's CONJ_TX copy, only reaches samples
@@ -147,7 +140,8 @@ the testbench, so a change to those lines makes the target fail until its
 edits are brought along. The
 ECO rounds do not converge as a short repair: run 19's first round fell
 from -0.586 to -2.447 ns on the tap-bank read select before the second
-recovered, and in run 20 the last round fell from +0.104 to -0.054 ns. The
+recovered, and in runs 21a and 21 the last round's root balancing lost
+setup (+0.087 to -0.200 ns in run 21) and was undone. The
 designed trees cost 1 ns more insertion delay and about 7 mW
 more power than the stock trees. The GDS reaches 0.24 um below the die (the
 bottom row's rail and the met4 straps) and the n-well 0.19 um past the west
