@@ -48,8 +48,11 @@ Target             Script                                    Result in ``build/p
 =================  ========================================  ===============================  =======
 
 Placement, repair and routing results depend on the thread count, so keep the
-counts of the table when you want a stage to rebuild a known layout. ``THREADS``
-sets only the sign-off command's jobs and the analysis scripts.
+counts of the table when you want a stage to rebuild a known layout. They can
+also differ between machines with the same scripts, inputs and tools: the flow
+of run 24 first gave another result at global route when built on another
+machine. ``THREADS`` sets only the sign-off command's jobs and the analysis
+scripts.
 
 Technology set-up
 -----------------

@@ -8,15 +8,29 @@ from global routing at 966d469; its sign-off failed functional setup. Run 24
 is run 23's build with the last ECO stage run again at 5410564, which adds a
 further round, and it was signed off. Each ran in a clean clone, run 22 from
 an empty build folder; at 5410564 ``make final`` finds every stage of run 24
-up to date, and later commits change only documents. Run 21's layout was
-rebuilt from defbd4f in another clone, to measure it.
+up to date, and later commits change only documents. To measure a layout of
+the earlier antenna repair, defbd4f (run 21's commit) was built again in
+another clone; that layout is called the defbd4f rebuild below. Runs 22 to 24
+and the defbd4f rebuild ran on one machine, with 15 cores and 48 GB, on
+2026-12-29.
+
+The defbd4f rebuild is not run 21's layout. Its global route stage's first
+antenna check found 879 violations, as run 23's did. A clean checkout of
+defbd4f built with ``make final`` on another machine with the same tools
+repeats run 21's stage figures and finds 868 there, and a clean checkout of
+this record's flow built on that machine does not repeat run 24 either (868
+again, and from there another layout). The stages repeat on one machine at
+their fixed thread counts, but not from one machine to another: run 24's
+layout is the one built on this record's machine, and a clean checkout
+rebuilds it only on a machine that repeats these stages.
 
 Causes
 ------
 
-On run 21's GDS the layout's own metal and gates break the technology LEF's
-antenna limits on dozens of nets, while check_antennas, in the flow and in
-sign-off, found none. The kit's ``sky130_fd_sc_hd__diode_2`` gives its pin an
+On the defbd4f rebuild's GDS the layout's own metal and gates break the
+technology LEF's antenna limits on 93 nets. Its antenna repair judged the nets
+with check_antennas, as run 21's did, and sign-off's check_antennas found no
+violation on run 21's layout. The kit's ``sky130_fd_sc_hd__diode_2`` gives its pin an
 ``ANTENNAGATEAREA`` of 0.4347 um2, equal to its diffusion area, although a
 diode has no gate. check_antennas and repair_antennas add that area to the
 gate area of the net. A probe net in OpenROAD, a ``dfxtp_1`` D pin with 600 um
@@ -27,11 +41,11 @@ of met3 and one diode, read::
     area removed
 
 So each diode divided the ratio by up to 4.4 as well as raising the limit, and
-the repair stopped with too few diodes: on run 21's layout ``net4108`` has 11
-and measures 7,938 against 5,047 on the GDS. A second
-probe, with the diode joined only through met4, showed that check_antennas
-counts a diode only from the layer that joins it (met3 limit 400, met4 2773.88),
-as the layout does.
+the repair stopped with too few diodes: on the defbd4f rebuild ``net4108``
+has 11 and measures 7,938 against 5,047 on the GDS. A second probe, with the
+diode joined only through met4, showed that check_antennas counts a diode only
+from the layer that joins it (met3 limit 400, met4 2773.88), as the layout
+does.
 
 Changes
 -------
@@ -58,7 +72,7 @@ Antenna repair, global route
 ----------------------------
 
 ===========================  ====================  ====================
-Step                         Run 21 (rebuilt)      Run 23
+Step                         defbd4f rebuild       Run 23
 ===========================  ====================  ====================
 first check                  879 violations        879
 jumpers                      330 on 305 nets       330 on 305 nets
@@ -71,11 +85,10 @@ left at the stage's end      37 nets               1 net
 
 Run 22 stopped at the same 14 nets: wires of 584 to 1,011 um to one input,
 which 11 to 34 diodes each left up to 17,593 against 9,764. After detailed
-routing and two diode rounds run 23 had 7 nets over a limit (run 21: none by
-the old areas). The ECO rounds split 6 and 5 nets, and the last round none; its
-check found no net over a limit, nor did run 24's further round. Run 24's
-layout holds 7,663 diodes (run 21: 3,907), 14 antenna split buffers from
-global route and 11 from the ECO rounds.
+routing and two diode rounds run 23 had 7 nets over a limit. The ECO rounds
+split 6 and 5 nets, and the last round none; its check found no net over a
+limit, nor did run 24's further round. Run 24's layout holds 7,663 diodes, 14
+antenna split buffers from global route and 11 from the ECO rounds.
 
 GDS antenna check
 -----------------
@@ -83,16 +96,16 @@ GDS antenna check
 ``scripts/antenna_gds.py`` on each final GDS, about 11 minutes at 4 to 8
 threads:
 
-===========  =======================  ================
-Layout       Nets over the limit      Layers
-===========  =======================  ================
-run 21       93 (93 items)            met3 76, met4 17
-run 23       0                        -
-run 24       0                        -
-===========  =======================  ================
+===============  =======================  ================
+Layout           Nets over the limit      Layers
+===============  =======================  ================
+defbd4f rebuild  93 (93 items)            met3 76, met4 17
+run 23           0                        -
+run 24           0                        -
+===============  =======================  ================
 
-The worst items on run 21's layout, as layer, ratio, limit, gate and diffusion
-area in um2, net and pin::
+The worst items on the defbd4f rebuild, as layer, ratio, limit, gate and
+diffusion area in um2, net and pin::
 
     met3 10044 5938 0.1590 8.3457 net11785 u_tap_access.read_data[28]$_DFFE_PP_/D
     met4 8608 4831 0.1566 5.5769 scan_chain_7_in prdata[31]$_DFF_PN0_/SCD
@@ -160,7 +173,7 @@ bench                       16 of 16 items                16 of 16 items
 mutants                     29 of 30, 20 of 20 control    29 of 30, 20 of 20 control
 antenna (check_antennas)    no violation                  no violation, by the kit's
                                                           diode gate area
-GDS antenna check           0 nets over a limit               93 nets over a limit
+GDS antenna check           0 nets over a limit           not measured
 ==========================  ============================  ============================
 
 Of the project's scripts on run 24, check-gates, correlation (median 1.02%,
@@ -178,10 +191,10 @@ What failed or went unchecked
 -----------------------------
 
 The routed utilization is 47.24% against the requirements' 45% (run 21:
-46.49%); the diodes are 3,756 more than run 21's. It stays on the pending
-list with the cell count. The GDS antenna check's gate areas were compared
-with the LEF on two cells only, and its judgement of run 21's layout was not
-compared net by net with any other measurement. The SRAM macros' input pins
-carry 0.06 um2 in the flow's LEF copies; the GDS check measures their real
+46.49%). It stays on the pending list with the cell count. The GDS antenna
+check's gate areas were compared with the LEF on two cells only, and its
+judgement of the defbd4f rebuild was not compared net by net with any other
+measurement. Run 21's own GDS was not measured in these runs. The SRAM macros'
+input pins carry 0.06 um2 in the flow's LEF copies; the GDS check measures their real
 gates. No hand-off views were written from run 24's layout, and no release run
 (``signoff --release``) was made.

@@ -43,11 +43,10 @@ SIGNOFF PASS and every script passes; a miss on the pending list is reported
 as open and fails it too. CI checks that wiring (`check-signoff-target`).
 
 Antennas: the kit's LEF gives the antenna diode `sky130_fd_sc_hd__diode_2` a
-gate area equal to its diffusion area, and check_antennas, in the flow and in
-sign-off, adds it to the gate area of the net, so each diode lowered the ratio
-it was meant to protect. Run 21's layout passed check_antennas, but on its GDS
-`make antenna-gds` finds 93 nets over the technology LEF's limits (met3 and
-met4, up to 10,044 against 5,938). The flow now reads cell LEFs in which the
+gate area equal to its diffusion area, which check_antennas adds to the gate
+area of the net, so that each diode lowers the ratio it is meant to protect
+and a layout that passes check_antennas with the kit's LEF can break the
+technology LEF's limits on its GDS. The flow reads cell LEFs in which the
 diode has no gate area, repairs diodes in up to three rounds at global route,
 and splits half way the wires that diodes leave over a limit, at global route
 and in the ECO rounds; `make antenna-gds`, which measures the GDS with the
@@ -64,17 +63,19 @@ antenna check (`make antenna-gds`, about 11 minutes) finds no net over a
 limit. Of the project's scripts check-gates, correlation (median 1.02%),
 margins (global route to detailed route lost 0.130 ns against 0.40 ns) and
 antenna-gds passed, each damaged run failing as it must.
-The routed utilization (47.24%, with 7,663 diodes against run 21's 3,907) and
+The routed utilization (47.24%, with 7,663 antenna diodes) and
 the cell count (44,593) are open on the pending list, so `make signoff` ends
 OPEN and exits 1. Run 23, the same flow without the last stage's further
 round, failed functional setup by 0.046 ns at 6 endpoints. The hand-off views
-were last written from run 21's layout, which breaks the antenna rules; none
+were last written from run 21's layout, whose antenna repair counted the
+diode's gate area, and which the GDS antenna check has not measured; none
 have been written from run 24's.
 
 Release 1.0 (commit 376703d, tag release-1.0) is the last release, a
 layout of the frozen RTL with the faults above: `make signoff views` on a
-clean checkout of that commit rebuilds it byte for byte and gives SIGNOFF PASS
-(run 16, run record 'Release 1.0 from an empty build folder'). No ECO script or
+clean checkout of that commit rebuilt it byte for byte and gave SIGNOFF PASS
+on the machine of run 16 (run record 'Release 1.0 from an empty build
+folder'). No ECO script or
 metal patch stands outside the flow: the ECO rounds are the flow's `eco` and
 `eco_last` stages and run in every build. The clock-tree variants
 `CLOCK_TREE=stock` and `CLOCK_TREE=balanced` are options of the flow, built
@@ -96,7 +97,7 @@ the latest complete sign-off figures, run 24's, are in `runs/signoff.csv`.
 | Global-route overflow | none | 0 | 0 | met |
 | Detailed-route violations | none | 0 markers; routing and LVS pass | same | met |
 | DRC (the kit's deck) | clean | clean; density not checked | same | met |
-| Antenna violations | none | check_antennas none; GDS check 0 nets over a limit (run 21: 93) | check_antennas none, with the kit's diode gate area; GDS not measured | met |
+| Antenna violations | none | check_antennas none; GDS check 0 nets over a limit | check_antennas none, with the kit's diode gate area; GDS not measured | met |
 | Slew and load | within the limits | within at every corner | within | met |
 | Clock-pin slew at typical | at most 150 ps | 124.9 ps | 113.71 ps | met |
 | Correlation, global route against extraction | median within 5%, 95% within 10% | median 1.02%, 100% within 10% | 2.21%, 100% | met |
@@ -109,7 +110,7 @@ the latest complete sign-off figures, run 24's, are in `runs/signoff.csv`.
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 | met |
 | Power, IR drop | - | 122.4 mW, 12.4 mV | 120.3 mW, 12.2 mV | met |
 | Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `make signoff` OPEN on the two pending items | SIGNOFF PASS, 28 checks | met |
-| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, manifest | not written from run 24's layout; the last, run 21's 26 files, are of a layout that breaks the antenna rules | 26 files, checks pass | open |
+| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, manifest | not written from run 24's layout; the last, run 21's 26 files, are of a layout repaired with the kit's diode gate area | 26 files, checks pass | open |
 
 What is closed: the specification, interface and review table, now with the
 decided rule for delay-lock moves that meet a halt of adaptation or a drain;
@@ -139,7 +140,9 @@ pads. No release run (`signoff run --release`) has been made of run 24's
 layout, and release 1.0's GDS has not been measured by the GDS antenna check
 (its check_antennas pass counted the diode's gate area too).
 
-Weaknesses that are known and not yet removed: one mutant survives the bench.
+Weaknesses that are known and not yet removed: a clean checkout rebuilds run
+24's layout only on a machine that repeats its stages (Building). One mutant
+survives the bench.
 Mutant 19, a missing reset of the core's CONJ_TX copy, only reaches samples
 that leave the window before any output uses them, because EN and CONJ_TX are copied together
 (run 14's record, Mutants that no legal stimulus shows). The `presetcut` test
@@ -197,8 +200,13 @@ you want results to survive a new checkout. A stage is redone when the content
 of its inputs changes. Each stage runs at the thread count that
 `flow/settings.tcl` gives it (3 up to the clock tree, 4 at global route, 12 from
 detailed routing on), since placement, repair and routing results depend on
-it, and the stage's stamp hashes that count, so `make signoff` rebuilds the
-same layout on any machine with the same tools. `THREADS` sets only the
+it, and the stage's stamp hashes that count. A stage repeats its result on
+one machine at that count, but with the same scripts, inputs and tools another
+machine can give another result, and the stages after it then differ.
+Run 24, the signed-off layout, was built on a 15-core, 48 GB x86-64 machine on
+2026-12-29 (run record 'Diodes without gate area, split antenna wires and a
+further last round'); `make signoff` elsewhere can build another layout,
+which is signed off, or not, on its own. `THREADS` sets only the
 sign-off command's jobs and the analysis scripts' threads (default 4).
 `ANTENNA_ROUNDS` sets the rounds of antenna repair after detailed routing and in each
 ECO round (default 2; each round routes again). Antennas are repaired first at
